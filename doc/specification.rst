@@ -1,0 +1,465 @@
+.. ============================================================================
+.. specification.rst: block specification and implementation plan
+.. ============================================================================
+
+============================
+Amaranth-HGE Specification
+============================
+
+1 Design
+========
+
+Amaranth-HGE is an occupancy-gated hash-grid encoder for radiance-field
+rendering. It takes four candidate samples per cycle, drops those whose cell
+is empty in a two-level occupancy grid, and for each survivor looks up eight
+levels of a feature grid and emits 16 BF16 features. The block ``hge`` is
+hardened flat on ASAP7 at 1.0 GHz, with ten ``fakeram_256x64`` macros and
+about 50,000 placed standard cells, and is signed off at the slow corner. The
+renderer carries eight instances, one for each screen region.
+
+The ports, registers, load map and reset behaviour are given in the
+interface document (Amaranth-HGE Interface). This document gives the
+implementation: the pipeline, the units, the numeric formats, the budgets,
+the floorplan and the clocking.
+
+2 Pipeline
+==========
+
+2.1 Units
+---------
+
+Data flows from west to east through the units in the table below.
+
+================ ============================================ ================================= ========
+Unit             Function                                     Main storage                      Stages
+================ ============================================ ================================= ========
+Cull             brick and cell index, coarse test, fine read  coarse grid (512 flops), OCC0/1  4
+Compact          merge survivors with the residual            residual of up to 3 samples       1
+Survivor queue   16 samples, up to 4 written a cycle          16 x 62 bits                      1
+Hash             scale, corners, bank and index, weights      sample register                   5
+Gather           request butterfly, bank queues, bank read,   FB0 to FB7, queues of 4           3
+                 return butterfly
+Corner columns   entries and weights of the groups in flight  GROUPS x 8 x 29 bits              1
+Interpolate      weighted sums, BF16 rounding, assembly       output queue of 2 samples         4
+Load             decode and write one word per cycle          load register                     1
+Registers        handshake crossing, resolutions, status      about 12 registers                2
+================ ============================================ ================================= ========
+
+2.2 Cull
+--------
+
+The cull has four stages. Stage C0 is the input register, which takes a batch
+when ``in_valid`` and ``in_ready`` are both high. Stage C1 reads the four
+coarse bits (four 512:1 selects of the coarse grid) and registers the brick,
+the cell and the candidate bit of each lane. Stage C2 picks the reference
+lane of each parity and registers the read address and enable of each fine
+bank. The address register drives the SRAM, which samples it on the next edge.
+Stage C3 takes the SRAM data in the cycle after the read, selects each lane's
+bit, and registers the survivors, which then go to the compact stage.
+
+The stages up to C2 can stall; C3 and the compact stage cannot. A batch moves
+from C2 into the read only when
+
+    queue_level + reserved + candidates(batch) <= 16
+
+where queue_level is the number of samples in the survivor queue and the
+residual, reserved is the sum of candidates over the batches in the read and
+in C3, and candidates(batch) counts its lanes that are present with a coarse
+bit of 1. Only these lanes can survive, so the queue never overflows and no
+SRAM output is held. A fine-bank load in the same cycle also keeps the batch
+in C2, since the load takes the SRAM port. ``in_ready`` is high when C0 is
+empty or moves on in the next cycle. It is a flip-flop, so it is computed one
+cycle ahead from the stall state of C1 and C2.
+
+2.3 Compact and survivor queue
+------------------------------
+
+The survivors of a batch, in lane order, are appended to the residual, oldest
+first. When four or more samples are held, the first four are written to the
+queue and the rest, at most three, stay as the residual. The residual is
+written to the queue as a partial group when the queue is empty or when no
+batch with a survivor arrives, so no sample waits behind a gap in the input.
+The merge takes one cycle, register to register: the selects of each of the
+four output lanes choose one of seven sources (three residual entries and
+four survivors).
+
+The survivor queue is a 16-entry circular buffer of samples (x, y, z and tag,
+62 bits), written up to four entries per cycle and read one entry at a time
+by the hash.
+
+2.4 Hash
+--------
+
+The hash takes one sample from the queue and issues its eight level groups in
+eight successive cycles, level 0 first. For each level it forms the base
+corner, the fraction and the eight corner weights and addresses of section 3
+of the interface document. Its stages are:
+
+===== ==================================================================
+Stage Work
+===== ==================================================================
+H1    select RESl; x * R, y * R, z * R (three 16 x 12 products)
+H2    c0, f and the axis weights of each axis; dense or hashed mode
+H3    wxy = (wx * wy) >> 12 for the four {dy,dx}; halved corner coordinates
+H4    w = (wxy * wz) >> 12 for the eight corners; dense or hashed index
+H5    bank, word and lane of each corner; the group register
+===== ==================================================================
+
+A group is issued from H5 when the gather has a free corner-column slot and
+room in the bank queues. Otherwise the whole hash holds, with its stage
+registers behind clock gates.
+
+2.5 Gather and corner columns
+-----------------------------
+
+Corner d of a level falls in bank d ^ q, where q = {c0z[0],c0y[0],c0x[0]} is
+the bank select of the base corner. q is a 3-bit vector and is not the 1-bit
+brick parity of the cull. The request crossbar is a three-stage butterfly
+that routes corner d to bank d ^ q, one stage for each bit of q. Each bank
+has a request queue of four entries (word and lane, 10 bits). All eight banks
+dequeue together, so one occupancy count serves the eight queues and the
+banks always serve the same group in the same cycle. The return crossbar is
+the inverse butterfly, which brings bank b's entry to corner column b ^ q.
+
+The hash issues a group only when a corner-column slot and a queue entry are
+both free, so a held gather never overflows a queue. Groups finish in issue
+order, and the corner columns are a first-in first-out store of ``GROUPS``
+slots. A slot holds, for each corner, the 13-bit weight written at issue and
+the 16-bit entry written on return, and the level and tag of the group.
+
+The round trip, from leaving a bank queue to the corner-column write, is
+given in the table below. The budget is 5 cycles.
+
+===== ====================================================================
+Cycle Action
+===== ====================================================================
+1     the queue head drives the SRAM address; the SRAM samples at the end
+2     SRAM data, 4:1 lane select, bank output register
+3     return butterfly and wire to the corner columns; column write
+4, 5  spare, for wire stages that placement may need
+===== ====================================================================
+
+A feature-bank load holds every bank queue for one cycle, since the load
+takes one bank's port and the queues move in lock step.
+
+2.6 Interpolate and output
+--------------------------
+
+The interpolator reads the oldest corner-column slot once its entries have
+returned, and frees the slot. Its stages are:
+
+===== ==================================================================
+Stage Work
+===== ==================================================================
+I1    decode 16 E4M3 values; 16 products w * (8 + m) or w * m
+I2    shift each product by its exponent; sign; NaN flags
+I3    sum the eight signed products of each feature (36-bit accumulator)
+I4    leading one, round to nearest even, BF16 result; write to assembly
+===== ==================================================================
+
+After level 7 the 16 features and the tag are written to the output queue of
+two samples, whose head drives ``out_valid``, ``out_data`` and ``out_tag``
+from flip-flops. A sample reserves an output queue entry when its level 0
+enters I1, so the interpolator never holds a stage.
+
+2.7 Load
+--------
+
+The load register takes a word when ``load_valid`` and ``load_ready`` are
+high. In the next cycle the word is written: to one feature bank through the
+gather's port mux, to one fine bank through the cull's port mux, or to one
+coarse plane. A load wins its SRAM port over reads. ``load_ready`` is high
+outside reset.
+
+2.8 Registers and crossing
+--------------------------
+
+The register port front end runs on ``cfg_clk``. It registers ``cfg_req``,
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The registered request level
+crosses into ``core_clk`` through a two-flop synchronizer (``hge_sync``);
+address, write enable and write data are held stable by the handshake and
+are taken by the core side only after the synchronized request rises. The
+core side performs the access in one cycle, holds the read data in a
+register and raises its acknowledge level, which returns to ``cfg_clk``
+through another ``hge_sync``. The front end then loads ``cfg_rdata`` and
+raises ``cfg_ack``. When the request falls, the core side lowers its
+acknowledge and the front end lowers ``cfg_ack`` and clears ``cfg_rdata``.
+
+The register block and the core side of the handshake are reset by the
+register port reset through a two-flop synchronizer into ``core_clk``, not by
+the core reset, so the register port is never backed by logic in reset
+unless it is in reset itself.
+
+3 Unit interfaces
+=================
+
+Each unit is one module. The signals between units are given here so that
+the units can be built and read apart. All run on ``core_clk`` (``clock``)
+and take ``scan_en`` for their clock gates. ``reset`` is active high and
+synchronous. Every valid below is a one-cycle qualifier unless stated.
+
+3.1 Resets at the top
+---------------------
+
+=================== ===================================================================
+Signal              Meaning
+=================== ===================================================================
+core_reset          ~core_rst_n registered once in ``core_clk``
+config_reset_core   the register port reset, synchronized into ``core_clk``
+flush               core_reset | config_reset_core: resets the datapath
+reset_pin           ~core_rst_n straight from the port, used only by the ready and
+                    valid output flops so that they fall one cycle sooner
+=================== ===================================================================
+
+3.2 hge_cull
+------------
+
+================== ===== ======= ==========================================================
+Signal             Dir   Width   Meaning
+================== ===== ======= ==========================================================
+reset              in    1       flush
+grid_reset         in    1       core_reset: clears the coarse grid
+stop               in    1       reset_pin | config_reset_core: in_ready falls next cycle
+in_valid           in    1       port
+in_ready           out   1       port, from a flip-flop
+in_data            in    256     port
+coarse_write       in    1       load of a coarse plane
+fine_write         in    1       load of a fine word
+load_address       in    12      load address (plane in [2:0]; bank in [8], word in [7:0])
+load_data          in    64      load data
+queue_level        in    5       samples in the survivor queue and residual
+survivor_valid     out   1       C3 holds a batch
+survivor_mask      out   4       lanes that survive
+survivor_data      out   4x62    lane i in [62i+61:62i]: {tag, z, y, x}
+candidate_count    out   3       present lanes of the batch in C3 (for CANDIDATES)
+brick_error        out   4       lanes of the batch in C3 kept by the brick rule
+busy               out   1       some stage holds a batch
+================== ===== ======= ==========================================================
+
+3.3 hge_compact
+---------------
+
+================== ===== ======= ==========================================================
+Signal             Dir   Width   Meaning
+================== ===== ======= ==========================================================
+reset              in    1       flush
+survivor_*         in            from the cull
+queue_level        out   5       queue entries plus residual
+sample_valid       out   1       the queue is not empty
+sample_data        out   62      head sample {tag, z, y, x}
+sample_take        in    1       pop the head
+busy               out   1       queue or residual not empty
+================== ===== ======= ==========================================================
+
+3.4 hge_hash
+------------
+
+================== ===== ======= ==========================================================
+Signal             Dir   Width   Meaning
+================== ===== ======= ==========================================================
+reset              in    1       flush
+sample_*           in/out        from and to the compact unit
+resolution         in    8x12    RESl in [12l+11:12l]
+group_valid        out   1       a level group is offered
+group_ready        in    1       the gather takes it in this cycle
+group_word         out   8x8     word of corner d in [8d+7:8d]
+group_lane         out   8x2     lane of corner d
+group_weight       out   8x13    weight of corner d
+group_select       out   3       q, the bank select of the base corner
+group_level        out   3       level
+group_tag          out   14      tag of the sample
+busy               out   1       some stage holds a group
+================== ===== ======= ==========================================================
+
+group_ready may depend only on gather state, never on group_valid.
+
+3.5 hge_gather
+--------------
+
+================== ===== ======= ==========================================================
+Signal             Dir   Width   Meaning
+================== ===== ======= ==========================================================
+reset              in    1       flush
+group_*            in/out        from and to the hash
+feature_write      in    1       load of a feature word
+load_address       in    11      bank in [10:8], word in [7:0]
+load_data          in    64      load data
+column_valid       out   1       the oldest slot has its entries
+column_entry       out   8x16    entry of corner d
+column_weight      out   8x13    weight of corner d
+column_level       out   3       level of the slot
+column_tag         out   14      tag of the slot
+column_take        in    1       free the oldest slot
+busy               out   1       some queue, stage or slot is in use
+================== ===== ======= ==========================================================
+
+3.6 hge_interp
+--------------
+
+================== ===== ======= ==========================================================
+Signal             Dir   Width   Meaning
+================== ===== ======= ==========================================================
+reset              in    1       flush
+stop               in    1       reset_pin | config_reset_core: out_valid falls next cycle
+column_*           in/out        from and to the gather
+out_valid          out   1       port, from a flip-flop
+out_ready          in    1       port
+out_data           out   256     port, from flip-flops
+out_tag            out   14      port, from flip-flops
+sample_sent        out   1       a feature transfer took place (for SAMPLES)
+busy               out   1       some stage, the assembly or the output queue holds data
+================== ===== ======= ==========================================================
+
+3.7 hge_load
+------------
+
+================== ===== ======= ==========================================================
+Signal             Dir   Width   Meaning
+================== ===== ======= ==========================================================
+reset              in    1       core_reset
+stop               in    1       reset_pin: load_ready falls next cycle
+load_valid         in    1       port
+load_ready         out   1       port, from a flip-flop
+load_addr          in    12      port
+load_data          in    64      port
+feature_write      out   1       write a feature word this cycle
+fine_write         out   1       write a fine word this cycle
+coarse_write       out   1       write a coarse plane this cycle
+write_address      out   12      registered load address
+write_data         out   64      registered load data
+load_dropped       out   1       a load to an unmapped address was dropped
+busy               out   1       the load register holds a word
+================== ===== ======= ==========================================================
+
+3.8 hge_regs and hge_cfg_port
+-----------------------------
+
+``hge_cfg_port`` is the ``cfg_clk`` front end; ``hge_regs`` is the core side
+and the register block. Between them run the registered request level,
+write enable, address and write data (cfg to core, held), and the
+acknowledge level and read data (core to cfg, held). ``hge_regs`` takes the
+event inputs of the counters and STATUS (candidate_count, survivor_mask,
+brick_error, sample_sent, load_dropped), the busy outputs and core_reset, and
+drives ``resolution``.
+
+4 Numeric formats
+=================
+
+The formats are given in the table below.
+
+=============== ================ ==========================================================
+Quantity        Format           Notes
+=============== ================ ==========================================================
+coordinate      U0.16            x, y, z of a candidate
+resolution      U12              RESl, 0 to 4095
+scaled          U12.16           s = x * R, 28 bits
+fraction        U0.12            f = s[15:4], truncated
+axis weight     U1.12            13 bits, 0 to 4096
+corner weight   U1.12            13 bits, truncated after each product
+feature         E4M3FN           OCP FP8; NaN S.1111.111; subnormal m x 2^-9
+product         signed, 2^-21    w * v, magnitude below 2^30
+sum             signed 36 bits   exact; eight products
+result          BF16             rounded once, to nearest even; NaN 0x7FC0; zero +0
+=============== ================ ==========================================================
+
+5 Budgets
+=========
+
+5.1 Throughput
+--------------
+
+The hash issues one level group per cycle, so the peak is one sample every 8
+cycles, measured with no candidate culled. Each sample holds a corner-column
+slot for L cycles, from issue to the interpolator's read. With the round
+trip of section 2.5, L = 5 (issue, SRAM read, bank register, column write,
+interpolator read). With ``GROUPS`` slots the gather serves GROUPS / L groups
+per cycle, so a sample takes 8 L / GROUPS cycles, and the peak stays at 8
+cycles while GROUPS >= L. GROUPS = 8 leaves three cycles for wire stages. L
+is measured after placement and recorded.
+
+The sustained workload is defined by the ray marcher's traversal, since the
+limit of 11 cycles holds only for a stated order of survivors. Each ray has
+132 samples, sent in order, four to a batch (33 batches). The survivors of a
+ray form one run of consecutive samples, whose length is uniform over 2 to 6
+and whose start is uniform over the ray. This culls 96.97% of candidates.
+The input is valid in every cycle and the output is always ready. Survivors
+then arrive at 0.121 per cycle against a hash rate of 0.125. A run of at
+most 6 survivors fits in the queue, so the stall that the cull applies costs
+little, and the hash idles mainly while the queue is empty.
+
+A traversal that sends long runs of survivors is slower than 11 cycles for
+any bounded queue: 64 survivors in 16 full batches followed by 517 empty
+batches (97% culled too) take about 13.6 cycles per sample, because the
+input is stalled while the queue is full and the hash then idles through
+the empty batches. The 11-cycle figure is therefore stated for the workload
+above, and the bench measures it on that workload.
+
+5.2 Gather round trip
+---------------------
+
+Three of the five cycles are used (section 2.5). The SRAM's clock to output
+(218 ps, typical view only, derated 10%) and the 4:1 lane select leave about
+500 ps for the bank output register's path at the slow corner.
+
+5.3 Merge
+---------
+
+One cycle, register to register. Each output lane's 7:1 select drives 62
+bits, and synthesis buffers the select fanout within the cycle.
+
+6 Clocks, resets and test
+=========================
+
+``core_clk`` (1.0 GHz) clocks everything but the register port front end,
+which runs on ``cfg_clk`` (200 MHz, asynchronous). The register access
+crosses by the port's four-phase handshake through two ``hge_sync``
+synchronizers, and the register port reset crosses through a third.
+
+Both resets are synchronous to their own clocks. ``core_rst_n`` is
+registered once before its fanout, and ``cfg_rst_n`` once in ``cfg_clk``
+before it resets the front end and enters the synchronizer. Only control
+state is reset; data registers are qualified by a reset valid bit.
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is
+held at 0. In ``shift`` it is a timed input with 40% of the 10 ns period, and
+both clock ports carry the 100 MHz scan clock. There are 16 scan chains: 15
+in the ``core_clk`` domain and chain 15 in the ``cfg_clk`` domain. Every
+flip-flop is a scan flip-flop. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+the wrapper ``hge_clock_gate``, with the test enable on ``scan_en``, one for
+each pipeline register group.
+
+7 Memories
+==========
+
+The ten macros are ``fakeram_256x64`` behind the wrapper ``hge_sram_256x64``:
+OCC0 and OCC1 in the cull, FB0 to FB7 in the gather. A write replaces the
+whole word, as the macro's Liberty memory group describes it. The kit's
+simulation model ORs a write into the old word, so the project keeps its own
+model with a true write and names it as the macro's model for sign-off. Read
+data is valid only in the cycle after the read, so no stage holds an SRAM
+output.
+
+8 Floorplan
+===========
+
+The floorplan follows the data flow from west to east. The occupancy banks
+stand in the west third, pin edges toward the cull. The eight feature banks
+stand in two rows of four around the hub, as mirrored pairs whose pin edges
+face a shared channel, and the hub (bank queues, butterflies, corner columns
+and interpolator) lies between the rows. The candidate stream enters on the
+west edge, the feature stream leaves on the east edge, loads, registers,
+clocks and resets enter on the south edge, and scan on the north edge.
+
+Utilization is the area of cells, taps and macros over the core area, fill
+and decap excluded, measured on the final layout. Until the RTL is frozen
+the core is sized from the latest measured area; at the freeze the outline is
+fixed so that the final layout reads 48% with an aspect within 1.25:1.
+
+9 Power grid
+============
+
+The grid has M1 rails with M2 followpins, M5 and M6 straps over the rows and
+the macros, vertical M7 straps, and M8 and M9 meshes with the block pins on
+M9. M6 and M8 both run horizontally, so the M7 straps join the top mesh to
+the lower grid. The M6 to M7 and M8 to M9 via arrays are given cut pitches
+that keep the kit's via spacing. Signals use M1 to M7.

@@ -1,0 +1,98 @@
+.. ============================================================================
+.. verification.rst: test plan, bench runs and case files
+.. ============================================================================
+
+==========================
+Amaranth-HGE Verification
+==========================
+
+1 Method
+========
+
+The reference model (``model/``) is bit-exact for the whole block. It builds
+each test's tables, resolutions and candidate traffic, computes the expected
+feature samples, and writes both into ``tests/cases/``. The self-checking
+top-level bench (``tb/``) reads a case, drives it into the block with its own
+timing (random gaps, back-pressure and resets where the run calls for them),
+and compares every feature sample, in order, with the expected list. It also
+checks the port protocols, the registers and the throughput figures.
+
+2 Bench runs
+============
+
+The bench has the runs in the table below. Together they take under 40 s in
+Verilator.
+
+=================== ===================================================================
+Run                 Content
+=================== ===================================================================
+test=workload       sustained workload (specification, section 5.1); input valid every
+                    cycle, output always ready; prints ``FIGURE cycles_per_sample``
+test=peak           nothing culled, input valid every cycle, output always ready;
+                    prints ``FIGURE peak_cycles_per_sample`` over the steady state
+test=random         random traffic, partial batches, random input gaps, output
+                    back-pressure
+test=levels         R = 0, 1, 9, 10 and 4095, and every bank select q of the base corner
+test=numeric        NaN, subnormal, largest, negative and cancelling features
+test=loads          bursts of feature loads during traffic, reloads that clear bits,
+                    loads to unmapped addresses
+test=brick          batches that break the two-brick rule
+test=registers      every register, W1C, counters, IDLE
+test=reset_core     core reset alone in mid-traffic, in each cycle of a register
+                    transfer, and a transfer in the first cycle after it
+test=reset_cfg      register port reset alone in mid-traffic, in each cycle of a
+                    register transfer, and an access in the first cycle after it
+test=reset_both     both resets at their minimum lengths, together and overlapped,
+                    from a random start state
+=================== ===================================================================
+
+3 Case files
+============
+
+A case is a pair of text files for ``$readmemh``: ``NAME.stim`` and
+``NAME.exp``. Each line holds one record of fixed width in hexadecimal, with
+no comments. A line of all zeros ends the file.
+
+3.1 Stimulus records
+--------------------
+
+A stimulus record is 320 bits (80 hexadecimal digits). Bits [319:312] hold
+the operation, [311:256] an argument and [255:0] the data. The bench carries
+out the records in order on the input side, while its output side checks
+samples concurrently.
+
+==== ============= ============================ ====================================================
+Op   Name          Argument                     Action
+==== ============= ============================ ====================================================
+0x01 BATCH         unused                       send data as one candidate batch (``in_data``)
+0x02 LOAD          [11:0] load address          send data[63:0] as one load word
+0x03 WRITE         [7:0] register address       register write of data[31:0]
+0x04 READ          [7:0] register address,      register read; compare (read ^ data[31:0]) & mask
+                   [55:24] mask                 with 0
+0x05 DRAIN         unused                       wait until every expected sample of the current
+                                                section has been received, then until STATUS.IDLE
+                                                reads 1
+0x06 SECTION       [15:0] section number        start a new section of expected samples
+0x07 CORE_RESET    [15:0] length in cycles      pulse ``core_rst_n`` low
+0x08 CFG_RESET     [15:0] length in cycles      pulse ``cfg_rst_n`` low
+0x09 IDLE          [15:0] cycles                hold the input side idle
+0x0A MARK          [15:0] mark number           no action; the bench may use marks to time resets
+==== ============= ============================ ====================================================
+
+3.2 Expected records
+--------------------
+
+An expected record is 288 bits (72 hexadecimal digits). Bits [287:280] hold
+the kind, [269:256] the tag and [255:0] the features.
+
+==== ============= ====================================================================
+Kind Name          Meaning
+==== ============= ====================================================================
+0x01 SAMPLE        the next feature sample of the current section
+0x02 SECTION       the samples that follow belong to section [15:0]
+==== ============= ====================================================================
+
+Samples of a section leave in the listed order. A reset drops the samples of
+the current section that have not left, so the samples received from that
+section before the reset must be the first ones of its list, in order, and
+the bench then moves on to the next section.

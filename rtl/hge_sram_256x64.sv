@@ -1,0 +1,23 @@
+// ============================================================================
+// hge_sram_256x64.sv: wrapper of one 256x64 single-port SRAM
+// ============================================================================
+
+module hge_sram_256x64 (
+    input  logic        clock,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    fakeram_256x64 memory (
+        .clk     (clock),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
