@@ -385,11 +385,13 @@ and whose start is uniform over the ray. This culls 96.97% of candidates.
 The input is valid in every cycle and the output is always ready. Survivors
 then arrive at 0.121 per cycle against a hash rate of 0.125. A run of at
 most 6 survivors fits in the queue, so the stall that the cull applies costs
-little, and the hash idles mainly while the queue is empty.
+little, and the hash idles mainly while the queue is empty. The queue model
+(``model/queue_model.py``, 20,000 rays, GROUPS = 8, L = 5) gives 8.30 cycles
+per sample on this workload, and 10.00 with GROUPS = 4.
 
 A traversal that sends long runs of survivors is slower than 11 cycles for
 any bounded queue: 64 survivors in 16 full batches followed by 517 empty
-batches (97% culled too) take about 13.6 cycles per sample, because the
+batches (97% culled too) take 14.0 cycles per sample by the queue model, because the
 input is stalled while the queue is full and the hash then idles through
 the empty batches. The 11-cycle figure is therefore stated for the workload
 above, and the bench measures it on that workload.
