@@ -110,9 +110,12 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 4. The block lowers ``cfg_ack``. A new request may be raised on the edge after
    ``cfg_ack`` is seen low.
 
-An access takes about seven ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``
-and back; the exact count varies with the phase of the two clocks. The byte
-address must be a multiple of 4. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+``cfg_ack`` rises on the fourth ``cfg_clk`` edge after the edge on which
+``cfg_req`` is first seen high, and falls on the fourth edge after the edge on
+which it is first seen low, whatever the phase of the two clocks, so an
+access by a requester that reacts on the next edge takes 10 cycles. The byte
+address must be a multiple of 4; other addresses read 0 and ignore writes.
+``cfg_rdata`` is 0 while ``cfg_ack`` is low, and 0 for a write.
 
 3 Function
 ==========

@@ -182,8 +182,12 @@ are taken by the core side only after the synchronized request rises. The
 core side performs the access in one cycle, holds the read data in a
 register and raises its acknowledge level, which returns to ``cfg_clk``
 through another ``hge_sync``. The front end then loads ``cfg_rdata`` and
-raises ``cfg_ack``. When the request falls, the core side lowers its
-acknowledge and the front end lowers ``cfg_ack`` and clears ``cfg_rdata``.
+raises ``cfg_ack``, but only while its own registered request is high, so an
+acknowledge left over from an access that a reset cut short never raises
+``cfg_ack``. When the request falls, the core side lowers its acknowledge and
+the front end lowers ``cfg_ack`` and clears ``cfg_rdata``. The event inputs of
+the counters and STATUS come from distant units and are registered once in
+the register block, so counts lag the events by one cycle.
 
 The register block and the core side of the handshake are reset by the
 register port reset through a two-flop synchronizer into ``core_clk``, not by
