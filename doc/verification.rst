@@ -69,14 +69,14 @@ Op   Name          Argument                     Action
 0x03 WRITE         [7:0] register address       register write of data[31:0]
 0x04 READ          [7:0] register address,      register read; compare (read ^ data[31:0]) & mask
                    [55:24] mask                 with 0
-0x05 DRAIN         unused                       wait until every expected sample of the current
-                                                section has been received, then until STATUS.IDLE
-                                                reads 1
+0x05 DRAIN         unused                       poll STATUS until IDLE reads 1; every sample sent
+                                                so far must then have been received
 0x06 SECTION       [15:0] section number        start a new section of expected samples
 0x07 CORE_RESET    [15:0] length in cycles      pulse ``core_rst_n`` low
 0x08 CFG_RESET     [15:0] length in cycles      pulse ``cfg_rst_n`` low
 0x09 IDLE          [15:0] cycles                hold the input side idle
-0x0A MARK          [15:0] mark number           no action; the bench may use marks to time resets
+0x0A MARK          [15:0] mark number           a place where the bench may add its own reset,
+                                                timed into the register transfer that follows
 ==== ============= ============================ ====================================================
 
 3.2 Expected records
@@ -92,6 +92,9 @@ Kind Name          Meaning
 0x02 SECTION       the samples that follow belong to section [15:0]
 ==== ============= ====================================================================
 
+The section number of a SECTION record is in bits [15:0]. After a MARK the
+case starts a new section and loads the coarse planes and RES0 to RES7 again,
+so that the section is right whether or not the bench added a reset there.
 Samples of a section leave in the listed order. A reset drops the samples of
 the current section that have not left, so the samples received from that
 section before the reset must be the first ones of its list, in order, and
