@@ -36,7 +36,7 @@ Unit             Function                                     Main storage      
 Cull             brick and cell index, coarse test, fine read  coarse grid (512 flops), OCC0/1  4
 Compact          merge survivors with the residual            residual of up to 3 samples       1
 Survivor queue   16 samples, up to 4 written a cycle          16 x 62 bits                      1
-Hash             scale, corners, bank and index, weights      sample register                   5
+Hash             scale, corners, bank and index, weights      sample register                   7
 Gather           request butterfly, bank queues, bank read,   FB0 to FB7, queues of 4           3
                  return butterfly
 Corner columns   entries and weights of the groups in flight  GROUPS x 8 x 29 bits              1
@@ -48,8 +48,9 @@ Registers        handshake crossing, resolutions, status      about 12 registers
 2.2 Cull
 --------
 
-The cull has four stages. Stage C0 is the input register, which takes a batch
-when ``in_valid`` and ``in_ready`` are both high. Stage C1 reads the four
+The cull has four stages. Stage C0 is the input register with a skid
+register beside it, which takes a batch when ``in_valid`` and ``in_ready`` are
+both high. Stage C1 reads the four
 coarse bits (four 512:1 selects of the coarse grid) and registers the brick,
 the cell and the candidate bit of each lane. Stage C2 picks the reference
 lane of each parity and registers the read address and enable of each fine
@@ -67,9 +68,13 @@ residual, reserved is the sum of candidates over the batches in the read and
 in C3, and candidates(batch) counts its lanes that are present with a coarse
 bit of 1. Only these lanes can survive, so the queue never overflows and no
 SRAM output is held. A fine-bank load in the same cycle also keeps the batch
-in C2, since the load takes the SRAM port. ``in_ready`` is high when C0 is
-empty or moves on in the next cycle. It is a flip-flop, so it is computed one
-cycle ahead from the stall state of C1 and C2.
+in C2, since the load takes the SRAM port. ``in_ready`` is a flip-flop. Whether C2 stalls depends on that cycle's
+queue level, so it cannot be known a cycle ahead; instead ``in_ready`` is high
+while the skid register is empty, and a batch that arrives while C0 is held
+lands in the skid register. Each ``in_data`` bit reaches its flip-flop through
+one AO21 gate. Each coarse read is a one-hot AND-OR over predecoded brick
+coordinates, since a plain 512:1 select driven by the index bits has too much
+fanout on them.
 
 2.3 Compact and survivor queue
 ------------------------------
@@ -90,19 +95,27 @@ by the hash.
 2.4 Hash
 --------
 
-The hash takes one sample from the queue and issues its eight level groups in
-eight successive cycles, level 0 first. For each level it forms the base
-corner, the fraction and the eight corner weights and addresses of section 3
-of the interface document. Its stages are:
+The hash holds one sample in its sample register and issues its eight level
+groups in eight successive cycles, level 0 first; the sample leaves the queue
+when its last level enters H1. For each level it forms the base corner, the
+fraction and the eight corner weights and addresses of section 3 of the
+interface document. No whole product fits in one cycle at the slow corner, so
+each product is split into two slices of its second operand, registered, and
+summed in the next stage. The eight corner weights take five products, using
+identities such as (fx * (4096 - fy)) >> 12 = fx - ceil(fx * fy / 4096), which
+are exact. Its stages are:
 
 ===== ==================================================================
 Stage Work
 ===== ==================================================================
-H1    select RESl; x * R, y * R, z * R (three 16 x 12 products)
-H2    c0, f and the axis weights of each axis; dense or hashed mode
-H3    wxy = (wx * wy) >> 12 for the four {dy,dx}; halved corner coordinates
-H4    w = (wxy * wz) >> 12 for the eight corners; dense or hashed index
-H5    bank, word and lane of each corner; the group register
+S     sample register; level count
+H1    select RESl; slices of x * R, y * R, z * R
+H2    sum the slices; c0, f; dense or hashed mode
+H3    slices of the fx * fy product; halved corner coordinates
+H4    sum; the four wxy; dense or hashed index
+H5    slices of the wxy * wz products
+H6    sum; the eight w; bank, word and lane of each corner
+G     the group register, which offers the group to the gather
 ===== ==================================================================
 
 A group is issued from H5 when the gather has a free corner-column slot and
