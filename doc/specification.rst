@@ -40,7 +40,7 @@ Hash             scale, corners, bank and index, weights      sample register   
 Gather           request butterfly, bank queues, bank read,   FB0 to FB7, queues of 4           3
                  return butterfly
 Corner columns   entries and weights of the groups in flight  GROUPS x 8 x 29 bits              1
-Interpolate      weighted sums, BF16 rounding, assembly       output queue of 2 samples         4
+Interpolate      weighted sums, BF16 rounding, assembly       output queue of 2 samples         7
 Load             decode and write one word per cycle          load register                     1
 Registers        handshake crossing, resolutions, status      about 12 registers                2
 ================ ============================================ ================================= ========
@@ -158,22 +158,36 @@ takes one bank's port and the queues move in lock step.
 2.6 Interpolate and output
 --------------------------
 
-The interpolator reads the oldest corner-column slot once its entries have
-returned, and frees the slot. Its stages are:
+The interpolator reads the oldest corner-column slot into its read register
+once the slot's entries have returned, and frees the slot. Each stage holds
+at most one carry-propagate adder, since a 16-bit or 34-bit adder maps to
+12 to 20 gates at the slow corner. Its stages are:
 
 ===== ==================================================================
 Stage Work
 ===== ==================================================================
-I1    decode 16 E4M3 values; 16 products w * (8 + m) or w * m
-I2    shift each product by its exponent; sign; NaN flags
-I3    sum the eight signed products of each feature (36-bit accumulator)
-I4    leading one, round to nearest even, BF16 result; write to assembly
+R     read register; the slot is freed
+I1    decode 16 E4M3 values; products w * (8 + m) or w * m as sum and carry
+I2    16-bit product adders
+I3    exponent shift, complement, eight-term carry-save sum
+I4    34-bit sum adder
+I5    absolute value beside leading-sign detection
+I6    normalize and round to nearest even; result register
 ===== ==================================================================
+
+The sum needs 34 bits for any eight terms with weights up to 4096, so the
+bound holds without relying on the weights of a level summing to 4096.
 
 After level 7 the 16 features and the tag are written to the output queue of
 two samples, whose head drives ``out_valid``, ``out_data`` and ``out_tag``
 from flip-flops. A sample reserves an output queue entry when its level 0
-enters I1, so the interpolator never holds a stage.
+is read into the read register, so the interpolator never holds a stage.
+From read to the output queue is seven cycles, the most that two entries
+allow at one sample every eight cycles. The tag is captured when level 7 is
+read, which relies on that latency staying below eight cycles. The head
+register of the output queue is fixed, so ``out_ready`` reaches the clock-gate
+enables of both entries and a few control flip-flops in the same cycle; it is
+kept off the 270-bit select.
 
 2.7 Load
 --------
@@ -375,7 +389,7 @@ axis weight     U1.12            13 bits, 0 to 4096
 corner weight   U1.12            13 bits, truncated after each product
 feature         E4M3FN           OCP FP8; NaN S.1111.111; subnormal m x 2^-9
 product         signed, 2^-21    w * v, magnitude below 2^30
-sum             signed 36 bits   exact; eight products
+sum             signed 34 bits   exact; eight products
 result          BF16             rounded once, to nearest even; NaN 0x7FC0; zero +0
 =============== ================ ==========================================================
 

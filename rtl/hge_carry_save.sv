@@ -1,0 +1,23 @@
+// ============================================================================
+// hge_carry_save.sv: three-to-two carry-save adder
+// ============================================================================
+
+module hge_carry_save #(
+    parameter int WIDTH = 34
+) (
+    input  logic [WIDTH-1:0] first,
+    input  logic [WIDTH-1:0] second,
+    input  logic [WIDTH-1:0] third,
+    output logic [WIDTH-1:0] sum,
+    output logic [WIDTH-1:0] carry
+);
+
+    logic [WIDTH-2:0] majority;
+
+    assign sum = first ^ second ^ third;
+
+    // The carry out of the top bit is dropped, so sums wrap at WIDTH bits
+    assign majority = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+    assign carry = {majority, 1'b0};
+
+endmodule
