@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile: implementation flow of hge, one stage a target
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+THREADS     ?= 4
+FLOW_BUILD  ?= build/flow
+DESIGN_JSON ?= design.json
+SDC         ?= constraints/hge_func.sdc
+
+export FLOW_HOME THREADS FLOW_BUILD DESIGN_JSON SDC
+
+# Layout pictures are drawn without a display.
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS    := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
+
+all: place
+
+.PHONY: all synth floorplan pdn scan place clean-flow FORCE
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Stage settings
+# ============================================================================
+
+# Synthesis
+CLOCK_PERIOD_PS ?= 1000
+ABC_SCRIPT      ?= $(FLOW_HOME)/scripts/abc_speed.script
+export CLOCK_PERIOD_PS ABC_SCRIPT
+
+RTL_FILES := $(wildcard $(shell if [ -f $(DESIGN_JSON) ]; then \
+    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
+    else echo rtl/*.sv; fi))
+
+# Floorplan
+CORE_UTILIZATION ?= 0.48
+REPAIR_ALLOWANCE ?= 0.20
+CORE_AREA_FIXED  ?=
+export CORE_UTILIZATION REPAIR_ALLOWANCE CORE_AREA_FIXED
+
+# Placement
+PLACE_DENSITY    ?= 0.45
+export PLACE_DENSITY
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# A stage's stamp holds a hash of the content of its inputs and settings. It
+# is rewritten only when that hash changes, so a stage reruns after a change
+# of content and never after a change of date alone.
+INPUTS_synth     = flow/synth.tcl $(ABC_SCRIPT) $(wildcard $(DESIGN_JSON)) $(RTL_FILES)
+INPUTS_floorplan = flow/kit.tcl flow/floorplan.tcl $(SDC) $(FLOW_BUILD)/1_synth.v
+INPUTS_pdn       = flow/kit.tcl flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
+INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
+INPUTS_place     = flow/kit.tcl flow/place.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
+
+SETTINGS_synth     = $(CLOCK_PERIOD_PS) $(ABC_SCRIPT)
+SETTINGS_floorplan = $(CORE_UTILIZATION) $(REPAIR_ALLOWANCE) $(CORE_AREA_FIXED)
+SETTINGS_pdn       =
+SETTINGS_scan      =
+SETTINGS_place     = $(PLACE_DENSITY)
+
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%.stamp: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@hash=$$( { cat $(INPUTS_$*); echo '$(SETTINGS_$*)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; fi
+
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+synth:     $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn:       $(FLOW_BUILD)/3_pdn.odb
+scan:      $(FLOW_BUILD)/4_scan.odb
+place:     $(FLOW_BUILD)/5_place.odb
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
+	$(call MEASURE,synth) $(YOSYS) -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
+	$(call MEASURE,floorplan) $(OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.stamp
+	$(call MEASURE,pdn) $(OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/pdn.tcl
+
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/scan.stamp
+	$(call MEASURE,scan) $(OPENROAD) -log $(FLOW_BUILD)/scan.log flow/scan.tcl
+
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/place.stamp
+	$(call MEASURE,place) $(OPENROAD) -log $(FLOW_BUILD)/place.log flow/place.tcl
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+-include tb/bench.mk
