@@ -104,3 +104,30 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 -include tb/bench.mk
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+SIGNOFF      := signoff run signoff/hge.toml
+PLACED_DB    ?= $(FLOW_BUILD)/5_place.odb
+export PLACED_DB
+
+.PHONY: ci function-check floorplan-check early-check
+
+# Bench, coverage and mutants on the RTL
+function-check:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Placed design against the floorplan and scan targets, and the check's own
+# failure on bad inputs
+floorplan-check: place
+	openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
+	flow/check_floorplan_fail.sh
+
+# Constraints and taps of the placed design in every mode and corner
+early-check: place
+	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff_early
+
+ci: function-check floorplan-check early-check
+	@echo "ci: function, floorplan and early checks passed"

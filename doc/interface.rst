@@ -204,7 +204,7 @@ the largest magnitude is 448 (229376 units). Both 0x00 and 0x80 are zero.
 
 For each level and feature, the sum S = sum over d of w_d * v_d, where v_d is
 the signed feature value of corner d in units of 2^-9, is formed exactly in
-units of 2^-21. |S| is below 2^30. The result is:
+units of 2^-21. The magnitude of S is below 2^30. The result is:
 
 - 0x7FC0 when any of the eight corners' features of that number is NaN,
   whatever its weight;

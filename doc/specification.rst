@@ -101,7 +101,7 @@ when its last level enters H1. For each level it forms the base corner, the
 fraction and the eight corner weights and addresses of section 3 of the
 interface document. No whole product fits in one cycle at the slow corner, so
 each product is split into two slices of its second operand, registered, and
-summed in the next stage. The eight corner weights take five products, using
+summed in the next stage . The eight corner weights take five products, using
 identities such as (fx * (4096 - fy)) >> 12 = fx - ceil(fx * fy / 4096), which
 are exact. Its stages are:
 
@@ -141,7 +141,7 @@ slots. A slot holds, for each corner, the 13-bit weight written at issue and
 the 16-bit entry written on return, and the level and tag of the group.
 
 The round trip, from leaving a bank queue to the corner-column write, is
-given in the table below. The budget is 5 cycles.
+given in the table below . The budget is 5 cycles.
 
 ===== ====================================================================
 Cycle Action
@@ -245,122 +245,122 @@ reset_pin           ~core_rst_n straight from the port, used only by the ready a
 3.2 hge_cull
 ------------
 
-================== ===== ======= ==========================================================
-Signal             Dir   Width   Meaning
-================== ===== ======= ==========================================================
-reset              in    1       flush
-grid_reset         in    1       core_reset: clears the coarse grid
-stop               in    1       reset_pin | config_reset_core: in_ready falls next cycle
-in_valid           in    1       port
-in_ready           out   1       port, from a flip-flop
-in_data            in    256     port
-coarse_write       in    1       load of a coarse plane
-fine_write         in    1       load of a fine word
-load_address       in    12      load address (plane in [2:0]; bank in [8], word in [7:0])
-load_data          in    64      load data
-queue_level        in    5       samples in the survivor queue and residual
-survivor_valid     out   1       C3 holds a batch
-survivor_mask      out   4       lanes that survive
-survivor_data      out   4x62    lane i in [62i+61:62i]: {tag, z, y, x}
-candidate_count    out   3       present lanes of the batch in C3 (for CANDIDATES)
-brick_error        out   4       lanes of the batch in C3 kept by the brick rule
-busy               out   1       some stage holds a batch
-================== ===== ======= ==========================================================
+================== ====== ======= ==========================================================
+Signal             Dir    Width   Meaning
+================== ====== ======= ==========================================================
+reset              in     1       flush
+grid_reset         in     1       core_reset: clears the coarse grid
+stop               in     1       reset_pin | config_reset_core: in_ready falls next cycle
+in_valid           in     1       port
+in_ready           out    1       port, from a flip-flop
+in_data            in     256     port
+coarse_write       in     1       load of a coarse plane
+fine_write         in     1       load of a fine word
+load_address       in     12      load address (plane in [2:0]; bank in [8], word in [7:0])
+load_data          in     64      load data
+queue_level        in     5       samples in the survivor queue and residual
+survivor_valid     out    1       C3 holds a batch
+survivor_mask      out    4       lanes that survive
+survivor_data      out    4x62    lane i in [62i+61:62i]: {tag, z, y, x}
+candidate_count    out    3       present lanes of the batch in C3 (for CANDIDATES)
+brick_error        out    4       lanes of the batch in C3 kept by the brick rule
+busy               out    1       some stage holds a batch
+================== ====== ======= ==========================================================
 
 3.3 hge_compact
 ---------------
 
-================== ===== ======= ==========================================================
-Signal             Dir   Width   Meaning
-================== ===== ======= ==========================================================
-reset              in    1       flush
-survivor_*         in            from the cull
-queue_level        out   5       queue entries plus residual
-sample_valid       out   1       the queue is not empty
-sample_data        out   62      head sample {tag, z, y, x}
-sample_take        in    1       pop the head
-busy               out   1       queue or residual not empty
-================== ===== ======= ==========================================================
+================== ====== ======= ==========================================================
+Signal             Dir    Width   Meaning
+================== ====== ======= ==========================================================
+reset              in     1       flush
+survivor_*         in             from the cull
+queue_level        out    5       queue entries plus residual
+sample_valid       out    1       the queue is not empty
+sample_data        out    62      head sample {tag, z, y, x}
+sample_take        in     1       pop the head
+busy               out    1       queue or residual not empty
+================== ====== ======= ==========================================================
 
 3.4 hge_hash
 ------------
 
-================== ===== ======= ==========================================================
-Signal             Dir   Width   Meaning
-================== ===== ======= ==========================================================
-reset              in    1       flush
-sample_*           in/out        from and to the compact unit
-resolution         in    8x12    RESl in [12l+11:12l]
-group_valid        out   1       a level group is offered
-group_ready        in    1       the gather takes it in this cycle
-group_word         out   8x8     word of corner d in [8d+7:8d]
-group_lane         out   8x2     lane of corner d
-group_weight       out   8x13    weight of corner d
-group_select       out   3       q, the bank select of the base corner
-group_level        out   3       level
-group_tag          out   14      tag of the sample
-busy               out   1       some stage holds a group
-================== ===== ======= ==========================================================
+================== ====== ======= ==========================================================
+Signal             Dir    Width   Meaning
+================== ====== ======= ==========================================================
+reset              in     1       flush
+sample_*           in/out         from and to the compact unit
+resolution         in     8x12    RESl in [12l+11:12l]
+group_valid        out    1       a level group is offered
+group_ready        in     1       the gather takes it in this cycle
+group_word         out    8x8     word of corner d in [8d+7:8d]
+group_lane         out    8x2     lane of corner d
+group_weight       out    8x13    weight of corner d
+group_select       out    3       q, the bank select of the base corner
+group_level        out    3       level
+group_tag          out    14      tag of the sample
+busy               out    1       some stage holds a group
+================== ====== ======= ==========================================================
 
 group_ready may depend only on gather state, never on group_valid.
 
 3.5 hge_gather
 --------------
 
-================== ===== ======= ==========================================================
-Signal             Dir   Width   Meaning
-================== ===== ======= ==========================================================
-reset              in    1       flush
-group_*            in/out        from and to the hash
-feature_write      in    1       load of a feature word
-load_address       in    11      bank in [10:8], word in [7:0]
-load_data          in    64      load data
-column_valid       out   1       the oldest slot has its entries
-column_entry       out   8x16    entry of corner d
-column_weight      out   8x13    weight of corner d
-column_level       out   3       level of the slot
-column_tag         out   14      tag of the slot
-column_take        in    1       free the oldest slot
-busy               out   1       some queue, stage or slot is in use
-================== ===== ======= ==========================================================
+================== ====== ======= ==========================================================
+Signal             Dir    Width   Meaning
+================== ====== ======= ==========================================================
+reset              in     1       flush
+group_*            in/out         from and to the hash
+feature_write      in     1       load of a feature word
+load_address       in     11      bank in [10:8], word in [7:0]
+load_data          in     64      load data
+column_valid       out    1       the oldest slot has its entries
+column_entry       out    8x16    entry of corner d
+column_weight      out    8x13    weight of corner d
+column_level       out    3       level of the slot
+column_tag         out    14      tag of the slot
+column_take        in     1       free the oldest slot
+busy               out    1       some queue, stage or slot is in use
+================== ====== ======= ==========================================================
 
 3.6 hge_interp
 --------------
 
-================== ===== ======= ==========================================================
-Signal             Dir   Width   Meaning
-================== ===== ======= ==========================================================
-reset              in    1       flush
-stop               in    1       reset_pin | config_reset_core: out_valid falls next cycle
-column_*           in/out        from and to the gather
-out_valid          out   1       port, from a flip-flop
-out_ready          in    1       port
-out_data           out   256     port, from flip-flops
-out_tag            out   14      port, from flip-flops
-sample_sent        out   1       a feature transfer took place (for SAMPLES)
-busy               out   1       some stage, the assembly or the output queue holds data
-================== ===== ======= ==========================================================
+================== ====== ======= ==========================================================
+Signal             Dir    Width   Meaning
+================== ====== ======= ==========================================================
+reset              in     1       flush
+stop               in     1       reset_pin | config_reset_core: out_valid falls next cycle
+column_*           in/out         from and to the gather
+out_valid          out    1       port, from a flip-flop
+out_ready          in     1       port
+out_data           out    256     port, from flip-flops
+out_tag            out    14      port, from flip-flops
+sample_sent        out    1       a feature transfer took place (for SAMPLES)
+busy               out    1       some stage, the assembly or the output queue holds data
+================== ====== ======= ==========================================================
 
 3.7 hge_load
 ------------
 
-================== ===== ======= ==========================================================
-Signal             Dir   Width   Meaning
-================== ===== ======= ==========================================================
-reset              in    1       core_reset
-stop               in    1       reset_pin: load_ready falls next cycle
-load_valid         in    1       port
-load_ready         out   1       port, from a flip-flop
-load_addr          in    12      port
-load_data          in    64      port
-feature_write      out   1       write a feature word this cycle
-fine_write         out   1       write a fine word this cycle
-coarse_write       out   1       write a coarse plane this cycle
-write_address      out   12      registered load address
-write_data         out   64      registered load data
-load_dropped       out   1       a load to an unmapped address was dropped
-busy               out   1       the load register holds a word
-================== ===== ======= ==========================================================
+================== ====== ======= ==========================================================
+Signal             Dir    Width   Meaning
+================== ====== ======= ==========================================================
+reset              in     1       core_reset
+stop               in     1       reset_pin: load_ready falls next cycle
+load_valid         in     1       port
+load_ready         out    1       port, from a flip-flop
+load_addr          in     12      port
+load_data          in     64      port
+feature_write      out    1       write a feature word this cycle
+fine_write         out    1       write a fine word this cycle
+coarse_write       out    1       write a coarse plane this cycle
+write_address      out    12      registered load address
+write_data         out    64      registered load data
+load_dropped       out    1       a load to an unmapped address was dropped
+busy               out    1       the load register holds a word
+================== ====== ======= ==========================================================
 
 3.8 hge_regs and hge_cfg_port
 -----------------------------
@@ -496,3 +496,51 @@ the macros, vertical M7 straps, and M8 and M9 meshes with the block pins on
 M9. M6 and M8 both run horizontally, so the M7 straps join the top mesh to
 the lower grid. The M6 to M7 and M8 to M9 via arrays are given cut pitches
 that keep the kit's via spacing. Signals use M1 to M7.
+
+10 Constraints
+==============
+
+Each mode has its own SDC, arranged by clock and interface. Port budgets
+count from the mean clock arrival at the registers. The exceptions are given
+in the table below, each with its reason.
+
+============================================= ====== ==============================================================
+Exception                                     Mode   Reason
+============================================= ====== ==============================================================
+set_case_analysis 0 on scan_en                func   scan is idle in functional mode
+set_max_delay 1000 -ignore_clock_latency,     func   the clocks are asynchronous; the handshake holds address, data
+cfg_clk to core_clk and back                         and read data until a synchronized level has moved, and one
+                                                     core_clk period keeps the handshake's cycle counts
+set_false_path -hold, cfg_clk to core_clk     func   no fixed phase between the clocks, so a hold check has no
+and back                                             meaning; the maximum delay above still bounds each path
+============================================= ====== ==============================================================
+
+In shift mode both clock ports carry the one 10 ns scan clock and no
+exception is set, so paths between the two domains are timed for setup and
+hold. There is no multicycle path and no false path inside one clock.
+
+11 Size
+=======
+
+The first synthesis gave the cell counts by unit in the table below
+(run record "Trial placement at 1.0 GHz", GROUPS = 8).
+
+=============== ======== ========== ========
+Unit            Cells    Area um2   Flops
+=============== ======== ========== ========
+Cull            7,956    1,144      2,094
+Compact, queue  5,283    756        1,199
+Hash            10,326   1,343      1,022
+Gather, columns 9,976    1,383      2,513
+Interpolate     14,094   1,944      2,257
+Load            182      29         81
+Registers       1,685    234        386
+Total           49,530   6,836      9,555
+=============== ======== ========== ========
+
+Placement with repair gave 48,712 standard cells besides taps. The clock
+trees and hold repair add about 3,000 more, so GROUPS = 8 leaves the final
+layout nearest 50,000 cells: each step of GROUPS moves the count by about
+800, and GROUPS may not fall below the slot loop L = 5. The plan's split by
+unit is close except for the interpolator, whose seven stages hold about 500
+more flip-flops than the plan's four.
