@@ -375,6 +375,8 @@ Write of RESl while samples are in flight       free: each level of a sample use
 Load and a feature-bank or fine-bank read in    the load takes the bank; the read waits one cycle and then
 the same cycle                                  reads, so no sample is lost or repeated
 W1C write and a STATUS event in one cycle       the bit stays set
+Register write and STATUS events during the     the write takes effect once, in one core cycle of the access;
+access                                          events after that cycle set the bit again
 Counter read and a count in one cycle           the read returns the value before or after the count
 Register write and a core reset                 the write takes effect; the register block is not reset
 Candidate or load transfer on a reset edge      dropped (section 5)
@@ -397,4 +399,8 @@ survivor costs one cycle at the input.
 
 A feature-bank load holds the gather for one cycle, and a fine-bank load
 holds the cull's read for one cycle. Output back-pressure stops the block
-without loss.
+without loss. With ``out_ready`` held low and every lane surviving, the block
+takes exactly 32 survivors and then holds ``in_ready`` low: two in the output
+queue, one in the corner columns, 13 in the survivor queue (whose head is
+being hashed), and four batches in the cull's input, skid and C1 and C2
+registers.

@@ -25,11 +25,13 @@ module hge_tb;
     localparam logic [7:0] REG_ID           = 8'h00;
     localparam logic [7:0] REG_STATUS       = 8'h04;
     localparam logic [7:0] REG_CANDIDATES   = 8'h08;
+    localparam logic [7:0] REG_LOAD_DROPS   = 8'h18;
     localparam logic [7:0] REG_UNLISTED     = 8'h1C;
     localparam logic [7:0] REG_RES0         = 8'h20;
 
     localparam logic [31:0] ID_VALUE     = 32'h48474531;
     localparam logic [31:0] STATUS_RESET = 32'h00000001;
+    localparam logic [31:0] LOAD_DROP    = 32'h00000004;
 
     localparam int STIM_DEPTH   = 1 << 17;
     localparam int EXPECT_DEPTH = 1 << 17;
@@ -44,6 +46,13 @@ module hge_tb;
     localparam real CYCLES_LIMIT       = 11.0;
     localparam real PEAK_CYCLES_LIMIT  = 8.0;
     localparam int  PEAK_SKIP          = 16;
+
+    // Survivors that the block holds with out_ready low and every lane
+    // surviving (Amaranth-HGE Interface, section 8)
+    localparam int  HELD_SURVIVORS     = 32;
+    localparam int  HELD_QUIET_CYCLES  = 200;
+    localparam int  HELD_PAUSE_BATCHES = 3;
+    localparam int  HELD_PAUSE_CYCLES  = 100;
 
     // ========================================================================
     // Ports and design
@@ -203,6 +212,8 @@ module hge_tb;
 
     bit traffic_batches = 1'b0;
     bit traffic_loads = 1'b0;
+    bit hold_output = 1'b0;
+    bit clear_test_done = 1'b0;
 
     bit suite_done = 1'b0;
     int suite_section = 0;
@@ -594,7 +605,7 @@ module hge_tb;
             ready_window--;
             out_ready <= random_below(100) < ready_percent;
         end else begin
-            out_ready <= 1'b1;
+            out_ready <= !hold_output;
         end
     end
 
@@ -897,7 +908,10 @@ module hge_tb;
                 raise_at_reset_end = 1'b0;
             case (op)
                 OP_BATCH: begin
-                    send_batch(data, after_reset ? 0 : input_gap());
+                    if (hold_output && case_batches == HELD_PAUSE_BATCHES)
+                        send_batch(data, HELD_PAUSE_CYCLES);
+                    else
+                        send_batch(data, after_reset ? 0 : input_gap());
                     if (first_batch_cycle < 0)
                         first_batch_cycle = cycle;
                     stim_section_batches++;
@@ -915,8 +929,11 @@ module hge_tb;
                     case_access(1'b1, argument[7:0], data[31:0], '0);
                 OP_READ:
                     case_access(1'b0, argument[7:0], data[31:0], argument[55:24]);
-                OP_DRAIN:
+                OP_DRAIN: begin
                     drain();
+                    if (test_name == "registers" && !clear_test_done)
+                        clear_under_events_suite();
+                end
                 OP_SECTION:
                     start_section(int'(argument[15:0]));
                 OP_CORE_RESET: begin
@@ -1119,8 +1136,9 @@ module hge_tb;
     // ========================================================================
 
     // Deep traffic, a core reset of the minimum length or longer, then a
-    // candidate and a load transfer on edge B+2. In some rounds the reset is
-    // held over register reads, which must be served.
+    // candidate and a load offered from edge B, which must be taken on edge
+    // B+2 and not before. In some rounds the reset is held over register
+    // reads, which must be served.
     task automatic core_reset_round(int round);
         int          length = round < 2 ? 2 : 3 + random_below(12);
         bit          long_reset = round % 3 == 2;
@@ -1191,8 +1209,8 @@ module hge_tb;
         end
         in_valid = 1'b0;
         load_valid = 1'b0;
-        if (batch_edge == 0 || batch_edge > 2 || load_edge == 0 || load_edge > 2)
-            fail($sformatf("after a core reset the candidate transfer came on edge B+%0d and the load on B+%0d, not by B+2",
+        if (batch_edge != 2 || load_edge != 2)
+            fail($sformatf("after a core reset the candidate transfer came on edge B+%0d and the load on B+%0d, not on B+2",
                            batch_edge, load_edge));
 
         if (long_reset) begin
@@ -1439,6 +1457,105 @@ module hge_tb;
     endtask
 
     // ========================================================================
+    // W1C clear under events
+    // ========================================================================
+
+    // Loads to unmapped addresses arrive on every cycle from before the
+    // request of a W1C write of STATUS.LOAD_DROP until a core cycle after
+    // cfg_ack is seen high. The clear takes effect once, before cfg_ack, so
+    // the drops after it leave LOAD_DROP set.
+    task automatic clear_under_load_drops();
+        logic [31:0] drops_before, drops_after;
+        bit          completed;
+        bit          loading = 1'b1;
+        int          dropped = 0;
+
+        register_access(1'b0, REG_LOAD_DROPS, 32'h0, drops_before, completed);
+        fork
+            begin
+                load_valid = 1'b1;
+                while (loading) begin
+                    load_addr = 12'hA08 + 12'(random_below(12'hFFF - 12'hA08 + 1));
+                    load_data = {random32(), random32()};
+                    @(posedge core_clk);
+                    if (load_ready === 1'b1)
+                        dropped++;
+                    #(DRIVE_NS);
+                end
+                load_valid = 1'b0;
+            end
+            begin
+                core_edges(2 + random_below(8));
+                fork
+                    bench_write(REG_STATUS, LOAD_DROP);
+                    begin
+                        do
+                            @(posedge cfg_clk);
+                        while (cfg_ack !== 1'b1);
+                        core_edges(1);
+                        loading = 1'b0;
+                    end
+                join
+            end
+        join
+        progress();
+
+        bench_read(REG_STATUS, LOAD_DROP, LOAD_DROP, "STATUS after a W1C write of LOAD_DROP under load drops");
+        register_access(1'b0, REG_LOAD_DROPS, 32'h0, drops_after, completed);
+        if (drops_after - drops_before != dropped)
+            fail($sformatf("LOAD_DROPS went from %0d to %0d over %0d dropped loads",
+                           drops_before, drops_after, dropped));
+        counter_offset[4] += dropped;
+
+        bench_write(REG_STATUS, LOAD_DROP);
+        bench_read(REG_STATUS, 32'h0, LOAD_DROP, "STATUS after a W1C write of LOAD_DROP with no drops");
+    endtask
+
+    task automatic clear_under_events_suite();
+        for (int round = 0; round < 4; round++) begin
+            nudge_cfg_phase();
+            clear_under_load_drops();
+        end
+        clear_test_done = 1'b1;
+    endtask
+
+    // ========================================================================
+    // Output hold
+    // ========================================================================
+
+    // The peak case is sent with out_ready low from the start until in_ready
+    // has been low for HELD_QUIET_CYCLES, so the block fills to its
+    // capacity; its samples are then checked as usual. The input pauses
+    // after the first batches until the hash has stopped, so the next batch
+    // meets the stall rule with 9 samples in the survivor queue, a level
+    // that the batches never meet when they arrive on every cycle.
+    task automatic held_survivors_test();
+        int lanes = 0;
+        int quiet = 0;
+        hold_output = 1'b1;
+        wait (in_valid === 1'b1);
+        while (quiet < HELD_QUIET_CYCLES) begin
+            @(posedge core_clk);
+            if (in_valid === 1'b1 && in_ready === 1'b1) begin
+                for (int lane = 0; lane < 4; lane++)
+                    lanes += int'(in_data[64*lane + 63]);
+                quiet = 0;
+            end else if (in_ready !== 1'b1) begin
+                quiet++;
+            end else begin
+                quiet = 0;
+            end
+            if (out_valid === 1'b1 && out_ready === 1'b1)
+                fail("a feature transfer took place while out_ready was held low");
+        end
+        $display("hge_tb: %0d survivors held with out_ready low, expected %0d", lanes, HELD_SURVIVORS);
+        if (lanes != HELD_SURVIVORS)
+            fail($sformatf("the block held %0d survivors with out_ready low, expected %0d", lanes, HELD_SURVIVORS));
+        #(DRIVE_NS);
+        hold_output = 1'b0;
+    endtask
+
+    // ========================================================================
     // End of the run
     // ========================================================================
 
@@ -1480,6 +1597,9 @@ module hge_tb;
             end
         end
 
+        if (test_name == "peak" && hold_output)
+            fail("in_ready never stayed low with out_ready held low");
+
         if (test_name == "peak") begin
             int count = sample_cycle.size();
             if (count < 3 * PEAK_SKIP) begin
@@ -1519,6 +1639,10 @@ module hge_tb;
             fail("in_ready or load_ready not high after the power-up reset");
         progress();
 
+        if (test_name == "peak")
+            fork
+                held_survivors_test();
+            join_none
         run_stimulus();
         finish_stimulus();
         finish_run();

@@ -125,6 +125,12 @@ module hge_tb_protocol (
             if (!reset_1 && (in_ready || load_ready))
                 violation("in_ready or load_ready high after an edge in core reset");
 
+            // still low after edge B, so no transfer before edge B+2
+            if (reset_1 && !reset_2 && in_ready)
+                violation("in_ready high after edge B of a core reset");
+            if (reset_1 && !reset_2 && load_ready)
+                violation("load_ready high after edge B of a core reset");
+
             // load port outside core reset
             if (reset_1 && reset_2 && !load_ready)
                 violation("load_ready low outside core reset");
