@@ -18,11 +18,12 @@ export QT_QPA_PLATFORM := offscreen
 
 YOSYS    := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+KLAYOUT  := klayout -b
 MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route final report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -48,6 +49,10 @@ export CORE_UTILIZATION REPAIR_ALLOWANCE CORE_AREA_FIXED
 PLACE_DENSITY    ?= 0.45
 export PLACE_DENSITY
 
+# Routing
+ROUTE_THREADS    ?= 8
+export ROUTE_THREADS
+
 # ============================================================================
 # Stamps
 # ============================================================================
@@ -59,13 +64,21 @@ INPUTS_synth     = flow/synth.tcl $(ABC_SCRIPT) $(wildcard $(DESIGN_JSON)) $(RTL
 INPUTS_floorplan = flow/kit.tcl flow/floorplan.tcl $(SDC) $(FLOW_BUILD)/1_synth.v
 INPUTS_pdn       = flow/kit.tcl flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
-INPUTS_place     = flow/kit.tcl flow/place.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
+INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
+INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
+INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
+INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/6_final.def
+INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/6_final.odb
 
 SETTINGS_synth     = $(CLOCK_PERIOD_PS) $(ABC_SCRIPT)
 SETTINGS_floorplan = $(CORE_UTILIZATION) $(REPAIR_ALLOWANCE) $(CORE_AREA_FIXED)
 SETTINGS_pdn       =
 SETTINGS_scan      =
 SETTINGS_place     = $(PLACE_DENSITY)
+SETTINGS_cts       =
+SETTINGS_route     = $(ROUTE_THREADS)
+SETTINGS_gds       =
+SETTINGS_report    =
 
 .SECONDEXPANSION:
 $(FLOW_BUILD)/%.stamp: $$(INPUTS_$$*) FORCE
@@ -84,6 +97,10 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn:       $(FLOW_BUILD)/3_pdn.odb
 scan:      $(FLOW_BUILD)/4_scan.odb
 place:     $(FLOW_BUILD)/5_place.odb
+cts:       $(FLOW_BUILD)/6_cts.odb
+route:     $(FLOW_BUILD)/6_final.odb
+final:     $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+report:    $(FLOW_BUILD)/final_summary.txt
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
 	$(call MEASURE,synth) $(YOSYS) -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -100,6 +117,19 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/scan.stamp
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/place.stamp
 	$(call MEASURE,place) $(OPENROAD) -log $(FLOW_BUILD)/place.log flow/place.tcl
 
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call MEASURE,cts) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/route.stamp
+	$(call MEASURE,route) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.stamp
+	$(call MEASURE,gds) $(KLAYOUT) -r flow/gds.py \
+	    -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds.log
+
+$(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
+	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -113,7 +143,7 @@ SIGNOFF      := signoff run signoff/hge.toml
 PLACED_DB    ?= $(FLOW_BUILD)/5_place.odb
 export PLACED_DB
 
-.PHONY: ci function-check floorplan-check early-check
+.PHONY: ci function-check floorplan-check early-check latency-check vt-check scan-shift scan-shift-fail xreset
 
 # Bench, coverage and mutants on the RTL
 function-check:
@@ -129,5 +159,28 @@ floorplan-check: place
 early-check: place
 	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff_early
 
-ci: function-check floorplan-check early-check
-	@echo "ci: function, floorplan and early checks passed"
+# Gather round trip and one-cycle merge, each seen failing on a bad copy
+latency-check:
+	tests/latency/run.sh
+	tests/latency/run_fail.sh
+
+# SLVT share of the placed design (the final one under make signoff)
+vt-check: place
+	CHECK_DB=$(PLACED_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_vt.tcl
+	PLACED_DB=$(PLACED_DB) flow/check_vt_fail.sh
+
+# Scan shift through every chain of the placed netlist, and its failure on a
+# netlist with two chains crossed
+scan-shift: place
+	SCAN_DB=$(PLACED_DB) flow/scan_shift.sh
+
+scan-shift-fail: place
+	SCAN_DB=$(PLACED_DB) flow/scan_shift_fail.sh
+
+# Four-state simulation: no control output unknown after the resets
+xreset:
+	tests/xreset/xreset.sh
+	tests/xreset/xreset_fail.sh
+
+ci: function-check latency-check xreset floorplan-check vt-check scan-shift early-check
+	@echo "ci: function, latency, floorplan, Vt and early checks passed"

@@ -46,6 +46,9 @@ buffer_ports -inputs -outputs
 set density $::env(PLACE_DENSITY)
 global_placement -timing_driven -routability_driven -density $density
 
+# Scan chains are stitched in placement order.
+source [file join [file dirname [info script]] stitch.tcl]
+
 estimate_parasitics -placement
 
 # ============================================================================
