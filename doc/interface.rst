@@ -25,9 +25,9 @@ is seen at the ports and registers, fully enough to verify the block from it.
 All ports are listed in the table below. Every stream output is driven
 directly from a flip-flop, and every stream input is captured in a flip-flop.
 
-============== ===== ======= ========== =================================================
+============== ===== ======= ========== =========================================================
 Port           Dir   Width   Clock      Function
-============== ===== ======= ========== =================================================
+============== ===== ======= ========== =========================================================
 core_clk       in    1       (clock)    core clock, 1.0 GHz
 cfg_clk        in    1       (clock)    register port clock, 200 MHz, asynchronous
 core_rst_n     in    1       core_clk   core reset, active low, synchronous
@@ -51,8 +51,8 @@ cfg_ack        out   1       cfg_clk    register acknowledge (four-phase)
 cfg_rdata      out   32      cfg_clk    read data, valid while cfg_ack is high
 scan_en        in    1       (test)     scan enable, 0 in functional mode
 scan_in        in    16      (test)     scan chain inputs
-scan_out       out   16      (test)     scan chain outputs
-============== ===== ======= ========== =================================================
+scan_out       out   16      (test)     scan chain outputs; no meaning in functional mode
+============== ===== ======= ========== =========================================================
 
 2.2 Streams
 -----------

@@ -457,7 +457,14 @@ The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is
 held at 0. In ``shift`` it is a timed input with 40% of the 10 ns period, and
 both clock ports carry the 100 MHz scan clock. There are 16 scan chains: 15
 in the ``core_clk`` domain and chain 15 in the ``cfg_clk`` domain. Every
-flip-flop is a scan flip-flop. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+flip-flop is a scan flip-flop (SDFHx1, which has only an inverted output, so
+the data inverts at each stage of a chain). The chains are stitched by
+location after global placement: the ``core_clk`` flip-flops are split into
+15 bands of equal count from north to south (631 or 632 each), each ordered
+west to east in a serpentine over 6 um columns, since ``scan_in`` enters on
+the north-west and ``scan_out`` leaves on the north-east. Chain 15 holds the
+58 ``cfg_clk`` flip-flops. No chain ends on the first stage of a
+synchronizer. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 the wrapper ``hge_clock_gate``, with the test enable on ``scan_en``, one for
 each pipeline register group.
 
