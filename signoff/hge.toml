@@ -40,3 +40,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ------------------------------------------------------------------------------
+# Crossings and structure
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_port.request_reg", "regs.acknowledge_reg"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_port.config_reset_reg"]
+reason = "register port reset, synchronized into core_clk for the register block and the flush"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_port.address*", "cfg_port.write_enable_reg", "cfg_port.write_data*", "regs.read_data*"]
+reason = "held by the handshake until the synchronized request or acknowledge has moved"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[2*]", "cfg_wdata[3*]", "in_data[62]", "in_data[126]", "in_data[190]", "in_data[254]"]
+reason = "no register has write bits above 11, and bit 62 of each candidate lane is reserved"
