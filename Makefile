@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route final report clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -67,7 +67,8 @@ INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
 INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
 INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
-INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/6_final.def
+INPUTS_eco       = flow/kit.tcl flow/eco.tcl $(FLOW_BUILD)/6_final.odb
+INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
 INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/6_final.odb
 
 SETTINGS_synth     = $(CLOCK_PERIOD_PS) $(ABC_SCRIPT)
@@ -77,6 +78,7 @@ SETTINGS_scan      =
 SETTINGS_place     = $(PLACE_DENSITY)
 SETTINGS_cts       =
 SETTINGS_route     = $(ROUTE_THREADS)
+SETTINGS_eco       =
 SETTINGS_gds       =
 SETTINGS_report    =
 
@@ -99,7 +101,8 @@ scan:      $(FLOW_BUILD)/4_scan.odb
 place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 route:     $(FLOW_BUILD)/6_final.odb
-final:     $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+eco:       $(FLOW_BUILD)/7_eco.odb
+final:     $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds
 report:    $(FLOW_BUILD)/final_summary.txt
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
@@ -123,9 +126,12 @@ $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/cts.stamp
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/route.stamp
 	$(call MEASURE,route) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.stamp
+$(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def &: $(FLOW_BUILD)/eco.stamp
+	$(call MEASURE,eco) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp
 	$(call MEASURE,gds) $(KLAYOUT) -r flow/gds.py \
-	    -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds.log
+	    -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds.log
 
 $(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
 	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
@@ -184,3 +190,26 @@ xreset:
 
 ci: function-check latency-check xreset floorplan-check vt-check scan-shift early-check
 	@echo "ci: function, latency, floorplan, Vt and early checks passed"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+FINAL_DB ?= $(FLOW_BUILD)/7_eco.odb
+
+.PHONY: signoff own-checks
+
+# The project's own checks on the final layout, after the command
+own-checks: final
+	PLACED_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
+	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_vt.tcl
+	SCAN_DB=$(FINAL_DB) flow/scan_shift.sh
+	SCAN_DB=$(FINAL_DB) flow/scan_shift_fail.sh
+	tests/latency/run.sh
+	tests/xreset/xreset.sh
+
+# Every level from a clean checkout to GDS, the command, then the own checks;
+# the own checks run even when the command reports misses
+signoff: final report
+	$(SIGNOFF) --out build/signoff/hge; status=$$?; \
+	$(MAKE) own-checks && exit $$status

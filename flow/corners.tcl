@@ -1,0 +1,51 @@
+# ============================================================================
+# corners.tcl: slow and fast corners after placement
+# ============================================================================
+
+# The SRAM has a typical view only, so that one file serves both corners and
+# the SDC derates it.
+proc read_corner_libraries {} {
+    global platform library
+    source $platform/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach {corner process} {slow SS fast FF} {
+        foreach flavor {LVT RVT SLVT} {
+            foreach file [list \
+                asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz \
+                asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz \
+                asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz \
+                asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz \
+                asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib] {
+                read_liberty -corner $corner $library/$file
+            }
+        }
+        read_liberty -corner $corner $library/fakeram_256x64.lib
+    }
+}
+
+# The SDC again once the tree exists, since port budgets count from the mean
+# register arrival. Clock wires are estimated on M5, whose resistance is well
+# below the platform's clock figure.
+proc read_routed_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_wire_rc -clock -layer M5
+
+    # scan_en is left free so that shift paths get hold repair. Its setup is
+    # a shift-mode figure at 100 MHz, so the flow doesn't repair it against
+    # the core_clk period.
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Setup and hold at both corners, in ps
+proc slack_summary {} {
+    set lines {}
+    foreach corner {slow fast} {
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%-5s %-4s  worst %8.1f  tns %10.1f" $check $corner \
+                [worst_slack -corner $corner -$side] \
+                [total_negative_slack -corner $corner -$side]]
+        }
+    }
+    return [join $lines "\n"]
+}

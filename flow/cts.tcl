@@ -1,0 +1,280 @@
+# ============================================================================
+# cts.tcl: clock trees, SRAM clocks and timing repair of hge
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_corner_libraries
+read_db $build/5_place.odb
+read_constraints
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The tree builder puts SRAMs on a macro tree of their own and clocks them
+# well before the registers. Their clock pins are taken off the nets here
+# and hung on the built tree below, at the registers' mean arrival.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sram_clocks [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins off the tree: [llength $sram_clocks]"
+
+clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
+
+# Nets of a tree from its root net down through buffers
+proc tree_nets {root} {
+    set found [list $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [$output getNet]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc center_of {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at a pin, midway between early and late, in ps, measured by
+# the port-budget helper that the SDC sources
+proc arrival_at {pin clock corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [$iterm getName]]
+}
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net of
+# its own tree whose arrival there comes nearest the mean register arrival.
+# A net's arrival at the SRAM is estimated from the arrival at its driver and
+# the distance, then measured, and each SRAM's estimate is corrected by the
+# error of the last net tried, for a few rounds.
+set buffer_delay 20.0
+set wire_delay   0.2
+set sram_index   0
+set srams        {}
+foreach entry $sram_clocks {
+    lassign $entry pin root
+    set sram [$pin getInst]
+    set clock [[lindex [$root getBTerms] 0] getName]
+
+    lassign [center_of $pin] pin_x pin_y
+    set candidates {}
+    foreach net [tree_nets $root] {
+        if {$net eq $root} {
+            continue
+        }
+        set distance ""
+        foreach iterm [$net getITerms] {
+            lassign [center_of $iterm] x y
+            set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance eq "" || $here < $distance} {
+                set distance $here
+            }
+        }
+        set distance [expr {double($distance) / $units}]
+        set arrival [arrival_at [sta_pin [$net getFirstOutput]] $clock slow]
+        lappend candidates [list $net [expr {$arrival + $buffer_delay + $wire_delay * $distance}] $distance]
+    }
+
+    # The buffer stands just outside the halo, on the pin's side.
+    set sram_box [$sram getBBox]
+    set step [expr {round(3.0 * $units)}]
+    if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+        set x [expr {[$sram_box xMin] - $step}]
+    } else {
+        set x [expr {[$sram_box xMax] + $step}]
+    }
+    set name sram_clock_$sram_index
+    incr sram_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $pin connect $output
+    [$buffer findITerm Y] connect $output
+
+    lappend srams [dict create pin $pin clock $clock input [$buffer findITerm A] \
+        candidates $candidates correction 0.0 tried {} best {} choice {}]
+}
+
+proc choose_net {sram target} {
+    set choice ""
+    foreach candidate [dict get $sram candidates] {
+        lassign $candidate net estimate distance
+        set error [expr {abs($estimate + [dict get $sram correction] - $target) + 0.1 * $distance}]
+        if {$choice eq "" || $error < $choice_error} {
+            set choice $candidate
+            set choice_error $error
+        }
+    }
+    return $choice
+}
+
+set target [dict create]
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    set updated {}
+    foreach sram $srams {
+        set clock [dict get $sram clock]
+        if {![dict exists $target $clock]} {
+            dict set target $clock [mean_clock_arrival $clock slow]
+        }
+        set choice [choose_net $sram [dict get $target $clock]]
+        set net [lindex $choice 0]
+        if {$net ni [dict get $sram tried]} {
+            set input [dict get $sram input]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $net
+            dict lappend sram tried $net
+            incr changed
+        }
+        dict set sram choice $choice
+        lappend updated $sram
+    }
+    set srams $updated
+    if {$changed == 0} {
+        break
+    }
+
+    estimate_parasitics -placement
+    set target [dict create]
+    set updated {}
+    foreach sram $srams {
+        set clock [dict get $sram clock]
+        dict set target $clock [mean_clock_arrival $clock slow]
+        lassign [dict get $sram choice] net estimate distance
+        set arrival [arrival_at [sta_pin [dict get $sram pin]] $clock slow]
+        dict set sram correction [expr {$arrival - $estimate}]
+        set best [dict get $sram best]
+        if {$best eq "" || abs($arrival - [dict get $target $clock]) < abs([lindex $best 1] - [dict get $target $clock])} {
+            dict set sram best [list $net $arrival $distance]
+        }
+        lappend updated $sram
+    }
+    set srams $updated
+}
+
+foreach sram $srams {
+    lassign [dict get $sram best] net arrival distance
+    set input [dict get $sram input]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+    }
+    puts [format "SRAM clock: %s from %s at %.1f um, %.1f ps" \
+        [[[dict get $sram pin] getInst] getName] [$net getName] $distance $arrival]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets count from the mean register arrival, so the SDC is read
+# again now that the tree exists.
+read_routed_constraints
+estimate_parasitics -placement
+
+set report $build/cts_timing.rpt
+set channel [open $report w]
+puts $channel "Before repair\n[slack_summary]\n"
+close $channel
+
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+detailed_placement
+optimize_mirroring
+
+set violations [check_placement -verbose -report_file_name $build/cts_violations.rpt]
+if {$violations > 0} {
+    error "$violations placement violations"
+}
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set channel [open $report a]
+puts $channel "After repair\n[slack_summary]\n"
+
+# SRAM clock pins against the mean register arrival, as the port budgets
+# count it
+lassign [::clock_arrival::measure core_clk] clock_name register_pins means
+dict for {corner mean} $means {
+    puts $channel [format "core_clk mean register arrival %-4s %7.1f ps" $corner [sta::time_sta_ui $mean]]
+}
+foreach entry $sram_clocks {
+    set pin [get_pins [[lindex $entry 0] getName]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner time} [dict get $arrivals core_clk] {
+        puts $channel [format "%-40s %-4s %7.1f ps, %+6.1f ps from the mean" [get_full_name $pin] $corner \
+            [sta::time_sta_ui $time] [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]]
+    }
+}
+close $channel
+
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1                                >> $report
+    report_clock_skew -setup -scenes $corner -digits 1                            >> $report
+    report_clock_skew -hold -scenes $corner -digits 1                             >> $report
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -format end -digits 1                                          >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -format end -digits 1                                          >> $report
+report_checks -path_delay max -scenes slow -digits 1 -fields {slew cap fanout}    >> $report
+report_checks -path_delay min -scenes fast -digits 1 -fields {slew cap fanout}    >> $report
+
+puts [exec cat $report]
+
+write_db $build/6_cts.odb
