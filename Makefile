@@ -69,7 +69,7 @@ INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl $(SDC) $(FLOW_BUIL
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
 INPUTS_eco       = flow/kit.tcl flow/eco.tcl $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
-INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/6_final.odb
+INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/7_eco.odb
 
 SETTINGS_synth     = $(CLOCK_PERIOD_PS) $(ABC_SCRIPT)
 SETTINGS_floorplan = $(CORE_UTILIZATION) $(REPAIR_ALLOWANCE) $(CORE_AREA_FIXED)

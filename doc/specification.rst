@@ -468,6 +468,17 @@ synchronizer. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 the wrapper ``hge_clock_gate``, with the test enable on ``scan_en``, one for
 each pipeline register group.
 
+The ``core_clk`` tree is balanced over the flip-flops, the clock gates and
+the ten SRAM clock pins together. The SRAM pins are taken off the net before
+the tree is built and hung, each through its own buffer, on the tree net
+whose arrival comes nearest the mean register arrival, since the tree
+builder otherwise clocks them on a tree of their own, well before the
+registers. In shift mode both clock ports carry one clock, so the register
+port crossings have hold checks there, and the ``cfg_clk`` tree must have
+the insertion delay of the ``core_clk`` tree. The flow leaves ``scan_en``
+free so that shift paths are repaired, and does not repair its setup against
+the 1 ns period, since in shift it has the 10 ns period.
+
 7 Memories
 ==========
 
@@ -545,9 +556,14 @@ Registers       1,685    234        386
 Total           49,530   6,836      9,555
 =============== ======== ========== ========
 
-Placement with repair gave 48,712 standard cells besides taps. The clock
-trees and hold repair add about 3,000 more, so GROUPS = 8 leaves the final
-layout nearest 50,000 cells: each step of GROUPS moves the count by about
-800, and GROUPS may not fall below the slot loop L = 5. The plan's split by
-unit is close except for the interpolator, whose seven stages hold about 500
-more flip-flops than the plan's four.
+Placement with repair gave 48,712 standard cells besides taps. The first
+routed layout holds 59,518 (run record "First complete sign-off run"): the
+clock trees and hold repair added about 10,000 buffers, most of them hold
+buffers behind 152 ps of skew at SS. Each step of GROUPS moves the count by
+about 800, and GROUPS may not fall below the slot loop L = 5, so GROUPS = 5
+would come nearest 50,000 placed cells at about 57,000. GROUPS stays at 8
+until the clock tree is rebuilt, because the hold buffers are the larger
+part of the excess and the count must be judged again after that; the
+planned size of 50,000 is corrected to about 57,000 to 60,000 placed cells.
+The plan's split by unit is close except for the interpolator, whose seven
+stages hold about 500 more flip-flops than the plan's four.

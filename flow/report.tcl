@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corner_libraries
-read_db $build/6_final.odb
+read_db $build/7_eco.odb
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -19,7 +19,7 @@ set units [$block getDbUnitsPerMicron]
 # corner. Where extraction fails, the design is routed globally again and
 # its wires are estimated, and the summary says so.
 source $platform/setRC.tcl
-set spef $build/6_final.spef
+set spef $build/7_eco.spef
 if {[catch {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -155,7 +155,7 @@ puts [exec cat $summary]
 # ============================================================================
 
 set die [$block getDieArea]
-save_image -width 1200 \
+save_image -width 500 \
     -area [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $build/final.png

@@ -7,12 +7,15 @@ Amaranth-HGE Runs
 =================
 
 The table lists every run that decided something, newest last. Slack is
-worst setup slack at SS with 5% OCV and 30 ps uncertainty; hold is at FF
-unless stated. Figures that rest on the fakeram's typical-only view are
-estimates.
+worst setup slack at SS with 5% OCV and 30 ps uncertainty; hold is the worst
+over the corners and modes that the run timed. Figures that rest on the
+fakeram's typical-only view are estimates.
 
-===== ===================================== ============ ======== ======= ======= ========= ====== ============= ===========================
-Run   Record                                Stage        WNS ps   TNS ps  Hold ps Overflow  DRC    Cell area um2 Note
-===== ===================================== ============ ======== ======= ======= ========= ====== ============= ===========================
-001   Trial placement at 1.0 GHz            place        +11.6    0       n/a     n/a       n/a    7,491         48,712 cells, 42.6% util.
-===== ===================================== ============ ======== ======= ======= ========= ====== ============= ===========================
+=== =================================== ========= ====== ====== ======= ======== ======= ============= =========================
+Run Record                              Stage     WNS ps TNS ps Hold ps Overflow DRC     Cell area um2 Note
+=== =================================== ========= ====== ====== ======= ======== ======= ============= =========================
+001 Trial placement at 1.0 GHz          place     +11.6  0      n/a     n/a      n/a     7,491         48,712 cells, 42.6% util.
+002 Clock trees and routing, first pass route     +54.8  0      -9.2    0        0       8,531         59,518 cells, 45.6% util.
+003 First complete sign-off run         sign-off  +55.3  0      -174.1  0        0       8,531         27 of 29 checks pass
+004 Shift-mode hold ECO, stopped        ECO route n/a    n/a    -43.4   0        584,480 n/a           stopped, not converging
+=== =================================== ========= ====== ====== ======= ======== ======= ============= =========================
