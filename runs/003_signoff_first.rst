@@ -59,4 +59,7 @@ power                    55.96 mW (estimate)         (reported)
 cycles per sample        9.05 and 8.00 (peak)        <= 11 and <= 8
 ======================== =========================== ==================
 
-The hold misses were taken into the ECO stage (run 004).
+The hold misses were taken into the ECO stage (run 004). A third whole run
+with ``--record`` gave the same results and wrote ``runs/signoff.csv``;
+with the two rows of ``signoff/pending`` in place, ``--only slack`` reads
+SIGNOFF PARTIAL with slack OPEN, so a whole run would end SIGNOFF OPEN.
