@@ -12,7 +12,7 @@ levels of a hash-encoded feature grid and emits 16 BF16 features. The block
 
 The block is **not signed off**. It has been built at full size from RTL to
 GDS and through the whole sign-off run; hold misses remain (see below).
-Figures come from the sign-off run of runs/003_signoff_first.rst, on the
+Figures come from the run record "First complete sign-off run" (runs/), on the
 layout built by the stages of commit `55042ef` (the RTL is unchanged since
 `f6e16e8`). The stages after placement were run one by one, not yet by a
 clean `make signoff`, and the clock-tree script was edited after its stage
@@ -59,7 +59,7 @@ Open (signoff/pending lists each miss with its figure):
   -174.1 ps at SS), because `cfg_clk` arrives about 170 ps before `core_clk`
   and the flow's repair sees no hold check on the crossings; one functional
   endpoint at each corner (worst -7.9 ps). An ECO attempt did not converge
-  in routing (runs/004_eco_hold_attempt.rst); the fix belongs in the
+  in routing (run record "Shift-mode hold ECO, stopped"); the fix belongs in the
   clock-tree stage.
 - The clock tree has 152 ps of skew at SS, which drew about 8,200 hold
   buffers.
