@@ -39,10 +39,11 @@ RTL_FILES := $(wildcard $(shell if [ -f $(DESIGN_JSON) ]; then \
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
     else echo rtl/*.sv; fi))
 
-# Floorplan
+# Floorplan. The outline was fixed at RTL freeze from the measured final
+# area; with CORE_AREA_FIXED empty the core is sized from the netlist.
 CORE_UTILIZATION ?= 0.48
 REPAIR_ALLOWANCE ?= 0.20
-CORE_AREA_FIXED  ?=
+CORE_AREA_FIXED  ?= 183.60 181.44
 export CORE_UTILIZATION REPAIR_ALLOWANCE CORE_AREA_FIXED
 
 # Placement
@@ -67,7 +68,7 @@ INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
 INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
 INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
-INPUTS_eco       = flow/kit.tcl flow/eco.tcl $(FLOW_BUILD)/6_final.odb
+INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/eco.tcl $(SDC) $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
 INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/7_eco.odb
 

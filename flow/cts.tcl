@@ -40,10 +40,6 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
-# ============================================================================
-# SRAM clocks
-# ============================================================================
-
 # Nets of a tree from its root net down through buffers
 proc tree_nets {root} {
     set found [list $root]
@@ -85,6 +81,47 @@ proc arrival_at {pin clock corner} {
 proc sta_pin {iterm} {
     return [get_pins [$iterm getName]]
 }
+
+# ============================================================================
+# cfg_clk
+# ============================================================================
+
+set delay_cell  BUFx2_ASAP7_75t_L
+set delay_count 0
+
+# The cfg_clk tree is small and arrives about 170 ps before core_clk. In
+# shift mode both clocks are one scan clock, so the register port crossings
+# would need hold buffers for the whole difference. Delay buffers at the root
+# bring the cfg_clk registers to the core_clk registers' mean arrival.
+set root_net [[$block findBTerm cfg_clk] getNet]
+lassign [center_of [lindex [$root_net getITerms] 0]] root_x root_y
+set step  15.0
+set count 0
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_clock_arrival core_clk slow]
+    set mean   [mean_clock_arrival cfg_clk slow]
+    puts [format "cfg_clk, round %d: mean %.1f ps against %.1f ps" $round $mean $target]
+    if {$count > 0} {
+        set step [expr {max(4.0, ($mean - $before) / $count)}]
+    }
+    set count [expr {$round == 0 ? 1 : int(floor(($target - $mean) / $step))}]
+    if {$count <= 0} {
+        break
+    }
+    set before $mean
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets [$root_net getName]] \
+            -location [list [expr {double($root_x) / $units}] [expr {double($root_y) / $units}]] \
+            -buffer_name clock_delay -net_name clock_delay
+        incr delay_count
+    }
+}
+puts "Clock delay buffers: $delay_count"
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net of
 # its own tree whose arrival there comes nearest the mean register arrival.
@@ -129,7 +166,7 @@ foreach entry $sram_clocks {
     }
     set name sram_clock_$sram_index
     incr sram_index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
     $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block $name]

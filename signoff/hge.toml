@@ -64,3 +64,21 @@ reason = "held by the handshake until the synchronized request or acknowledge ha
 what   = "unread_input"
 names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[2*]", "cfg_wdata[3*]", "in_data[62]", "in_data[126]", "in_data[190]", "in_data[254]"]
 reason = "no register has write bits above 11, and bit 62 of each candidate lane is reserved"
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 187.91
+max    = 187.93
+
+[[goal]]
+figure = "die_height_um"
+min    = 185.75
+max    = 185.77
+
+[[goal]]
+figure = "utilisation_pct"
+max    = 48.0
