@@ -475,9 +475,24 @@ whose arrival comes nearest the mean register arrival, since the tree
 builder otherwise clocks them on a tree of their own, well before the
 registers. In shift mode both clock ports carry one clock, so the register
 port crossings have hold checks there, and the ``cfg_clk`` tree must have
-the insertion delay of the ``core_clk`` tree. The flow leaves ``scan_en``
-free so that shift paths are repaired, and does not repair its setup against
-the 1 ns period, since in shift it has the 10 ns period.
+the insertion delay of the ``core_clk`` tree. The ``cfg_clk`` tree is built
+alone (about 140 ps at SS) and then delayed at its root by a chain of
+``BUFx2`` cells until its registers' mean arrival is within one buffer of
+the ``core_clk`` registers' mean (about 340 ps at SS). The flow leaves
+``scan_en`` free so that shift paths are repaired, and does not repair its
+setup against the 1 ns period, since in shift it has the 10 ns period. It
+also removes the functional hold exceptions between the two clocks before
+hold repair, so that one repair meets both modes.
+
+The ``core_clk`` tree is gated at 94 clock gates whose subtrees differ in
+depth, so the registers' arrivals spread over about 100 ps at SS. Of the
+8,312 hold buffers of the tree-stage trial, 4,525 of the 6,700 chains end at
+a scan input, where neighbouring flip-flops of a chain hang on different
+gates. Delaying each gate's clock pin to equalize the mean arrival of its
+registers was tried at the tree stage and made the hold violation before
+repair worse (run record "Clock tree trials"), so the tree is kept as the
+builder makes it. Ordering each chain by clock gate after the tree is built
+would remove most of the scan hold buffers, and is not done.
 
 7 Memories
 ==========
@@ -505,6 +520,28 @@ Utilization is the area of cells, taps and macros over the core area, fill
 and decap excluded, measured on the final layout. Until the RTL is frozen
 the core is sized from the latest measured area; at the freeze the outline is
 fixed so that the final layout reads 48% with an aspect within 1.25:1.
+
+The RTL is frozen as of commit ``f6e16e8``, the last change to ``rtl/``.
+The final layout of that RTL (run record "First complete sign-off run")
+measured 15,731.5 um2: 8,531.2 um2 of standard cells, 177.9 um2 of taps and
+7,022.4 um2 of macros. At 48% that area needs a core of 32,774 um2. Core
+sides are multiples of 2.16 um, which keeps rows (0.27 um), sites
+(0.054 um) and the M4 and M5 tracks (0.048 um) in step, and the die adds a
+2.16 um margin on each side. The square of 181.44 um would read 47.8% and
+leave 0.2 points for the variation of the tree, hold and repair buffers
+between runs, so the core is made one step wider. The frozen outline is
+given in the table below.
+
+==================== ============ ============ ============
+Item                 Width um     Height um    Area um2
+==================== ============ ============ ============
+Core                 183.60       181.44       33,312.98
+Die                  187.92       185.76       34,908.02
+==================== ============ ============ ============
+
+The aspect is 1.012:1, and the measured area reads 47.2% in this core. The
+flow takes the outline from ``CORE_AREA_FIXED``, and the sign-off
+configuration holds the die's width and height and the utilization as goals.
 
 9 Power grid
 ============
@@ -537,6 +574,13 @@ In shift mode both clock ports carry the one 10 ns scan clock and no
 exception is set, so paths between the two domains are timed for setup and
 hold. There is no multicycle path and no false path inside one clock.
 
+The flow times with the functional SDC and changes it in three ways, none of
+which reaches sign-off: ``scan_en`` is left free and its setup is not
+repaired against 1 ns, the hold exceptions between the clocks are removed so
+that shift-mode hold is repaired, and the scan inputs get 50 ps of extra hold
+margin (``set_input_delay -min -50``), because extraction found their long
+wires up to 46 ps faster than the global-route estimate.
+
 11 Size
 =======
 
@@ -561,9 +605,11 @@ routed layout holds 59,518 (run record "First complete sign-off run"): the
 clock trees and hold repair added about 10,000 buffers, most of them hold
 buffers behind 152 ps of skew at SS. Each step of GROUPS moves the count by
 about 800, and GROUPS may not fall below the slot loop L = 5, so GROUPS = 5
-would come nearest 50,000 placed cells at about 57,000. GROUPS stays at 8
-until the clock tree is rebuilt, because the hold buffers are the larger
-part of the excess and the count must be judged again after that; the
-planned size of 50,000 is corrected to about 57,000 to 60,000 placed cells.
+would come nearest 50,000 placed cells at about 57,000. The tree trials did
+not reduce the hold buffers, and three fewer groups would save about 2,400
+cells at the cost of the throughput margin on the sustained workload, so
+GROUPS stays at the planned 8 and is frozen with the RTL. The planned size
+of 50,000 is corrected to about 60,000 placed cells, of which about 8,300
+are hold buffers.
 The plan's split by unit is close except for the interpolator, whose seven
 stages hold about 500 more flip-flops than the plan's four.

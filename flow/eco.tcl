@@ -50,7 +50,7 @@ set channel [open $report w]
 puts $channel "Before\n[slack_summary]\n"
 close $channel
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max 2 -sort_by_slack -format end -digits 1                            >> $report
+    -slack_max 3 -sort_by_slack -format end -digits 1                            >> $report
 
 # ============================================================================
 # Hold by threshold swap
@@ -60,7 +60,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 # LVT, LVT to RVT). The flavours share one footprint and pin layout, so the
 # wiring stands as routed and the parasitics stay valid. A cell is swapped
 # only where the worst setup slack through it keeps 20 ps.
-set hold_target  2.0
+set hold_target  3.0
 set setup_margin 20.0
 
 proc slower_master {name} {
@@ -71,11 +71,11 @@ proc slower_master {name} {
     if {$next eq ""} {
         return ""
     }
-    set lib_cells [get_lib_cells -quiet */$base$next]
-    if {[llength $lib_cells] == 0} {
+    set master [[ord::get_db] findMaster $base$next]
+    if {$master eq "NULL"} {
         return ""
     }
-    return [lindex $lib_cells 0]
+    return $master
 }
 
 set swaps 0
@@ -113,8 +113,8 @@ for {set round 0} {$round < 12} {incr round} {
     foreach pins $drivers {
         set best ""
         foreach pin $pins {
-            set inst [get_cells -of_objects $pin]
-            set next [slower_master [get_property [get_property $inst liberty_cell] name]]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set next [slower_master [[$inst getMaster] getName]]
             if {$next eq ""} {
                 continue
             }
@@ -128,16 +128,20 @@ for {set round 0} {$round < 12} {incr round} {
         }
         if {$best ne ""} {
             lassign $best inst next
-            dict set chosen [get_full_name $inst] [list $inst $next]
+            dict set chosen [$inst getName] [list $inst $next]
         }
     }
 
+    # The swap goes through the database, which keeps the timer's cells of
+    # both corners in step.
     set swapped [dict keys $chosen]
     dict for {name choice} $chosen {
-        replace_cell {*}$choice
+        lassign $choice inst next
+        $inst swapMaster $next
     }
     puts [format "eco: round %d, %d hold endpoints under %.1f ps, %d cells swapped" \
         $round [llength $ends] $hold_target [llength $swapped]]
+    puts [slack_summary]
     incr swaps [llength $swapped]
     if {[llength $swapped] == 0} {
         break
@@ -149,7 +153,7 @@ set channel [open $report a]
 puts $channel "After $swaps threshold swaps\n[slack_summary]\n"
 close $channel
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max 2 -sort_by_slack -format end -digits 1                            >> $report
+    -slack_max 3 -sort_by_slack -format end -digits 1                            >> $report
 
 write_db  $build/7_eco.odb
 write_def $build/7_eco.def
