@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco final report clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final report views clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -136,6 +136,17 @@ $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp
 
 $(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
 	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
+
+# Hand-off views: abstract, netlist, Liberty at SS and FF, SPEF, SDC and GDS.
+# Each Liberty corner is written in an openroad session of its own.
+VIEWS ?= build/views
+export VIEWS
+
+views: final report
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=none $(OPENROAD) -log $(VIEWS)/views_none.log flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(VIEWS)/views_slow.log flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(VIEWS)/views_fast.log flow/views.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
