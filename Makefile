@@ -68,7 +68,8 @@ INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
 INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
 INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
-INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/eco.tcl $(SDC) $(FLOW_BUILD)/6_final.odb
+INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
+                   $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
 INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/7_eco.odb
 
@@ -128,6 +129,7 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/route.stamp
 	$(call MEASURE,route) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def &: $(FLOW_BUILD)/eco.stamp
+	$(call MEASURE,extract) $(OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl
 	$(call MEASURE,eco) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp

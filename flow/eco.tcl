@@ -1,9 +1,10 @@
 # ============================================================================
-# eco.tcl: last hold fixes by threshold swap on routed hge
+# eco.tcl: last hold and slew fixes by threshold swap
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 read_corner_libraries
 read_db $build/6_final.odb
@@ -11,35 +12,15 @@ read_db $build/6_final.odb
 set block [ord::get_db_block]
 
 # ============================================================================
-# Names
-# ============================================================================
-
-# A Verilog or SPEF reader cannot hold a cell and a wire of one name, so an
-# instance that shares a net's name is renamed. The layout is unchanged.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        set fresh ${name}_buffer
-        if {[$block findInst $fresh] ne "NULL" || [$block findNet $fresh] ne "NULL"} {
-            error "cannot rename $name: $fresh is taken"
-        }
-        $inst rename $fresh
-        puts "eco: renamed $name to $fresh"
-    }
-}
-
-# ============================================================================
 # Parasitics
 # ============================================================================
 
 # The flow repairs hold on estimated wires, and extraction finds a few paths
-# a few ps faster. The same extraction as the final report is read here.
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# a few ps faster. The extraction of the routed database is read here, with
+# the instance names that it was written with.
+puts "eco: renamed [rename_instances $block] instances"
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_before.spef
+    read_spef -corner $corner $build/6_final.spef
 }
 
 read_routed_constraints 0
@@ -149,11 +130,72 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "eco: $swaps cells swapped to a slower threshold"
 
+# ============================================================================
+# Slew by threshold swap
+# ============================================================================
+
+# The Liberty limit is 320 ps at both corners, and sign-off's extraction put
+# the loads of a long repair-buffer net 4 ps over it at FF. The driver of
+# each net with a load within 8 ps of the limit is swapped to the next
+# faster threshold, which drives harder on the same footprint, where its
+# hold slack keeps 15 ps.
+proc faster_master {name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavor]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $flavor]
+    if {$next eq ""} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $base$next]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+
+set slew_limit 312
+set hold_keep  15.0
+
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+
+set drivers {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        error "eco: slew report names $name, which is not a pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] $driver
+    }
+}
+
+set faster 0
+dict for {name driver} $drivers {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set next [faster_master [[$inst getMaster] getName]]
+    set hold [get_property $driver slack_min]
+    if {$next eq "" || $hold < $hold_keep} {
+        puts [format "eco: slew at %s left, hold slack %.1f ps" $name $hold]
+        continue
+    }
+    $inst swapMaster $next
+    incr faster
+}
+puts "eco: [dict size $drivers] drivers near the slew limit, $faster swapped to a faster threshold"
+
 set channel [open $report a]
-puts $channel "After $swaps threshold swaps\n[slack_summary]\n"
+puts $channel "After $swaps slower and $faster faster threshold swaps\n[slack_summary]\n"
 close $channel
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max 3 -sort_by_slack -format end -digits 1                            >> $report
+report_check_types -max_slew -violators                                          >> $report
 
 write_db  $build/7_eco.odb
 write_def $build/7_eco.def
