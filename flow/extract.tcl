@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] names.tcl]
 
+read_libraries
 read_db $build/6_final.odb
 puts "extract: renamed [rename_instances [ord::get_db_block]] instances"
 
