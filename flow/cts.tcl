@@ -113,7 +113,7 @@ for {set round 0} {$round < 5} {incr round} {
     for {set buffer 0} {$buffer < $count} {incr buffer} {
         insert_buffer -buffer_cell $delay_cell -net [get_nets [$root_net getName]] \
             -location [list [expr {double($root_x) / $units}] [expr {double($root_y) / $units}]] \
-            -buffer_name clock_delay -net_name clock_delay
+            -buffer_name cfg_clock_delay -net_name cfg_clock_delay_net
         incr delay_count
     }
 }

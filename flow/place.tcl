@@ -55,7 +55,10 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-repair_design -verbose
+# Extraction at sign-off put the far loads of a 90-load repair-buffer net 4 ps
+# over the 320 ps limit at FF, where the placement estimate had passed it, so
+# slew is repaired with 10% to spare.
+repair_design -slew_margin 10 -verbose
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 
@@ -67,7 +70,7 @@ repair_timing -setup -repair_tns 100 -verbose
 
 # Setup repair can leave a net over its slew limit, so slew and capacitance
 # are repaired once more.
-repair_design
+repair_design -slew_margin 10
 
 detailed_placement
 optimize_mirroring

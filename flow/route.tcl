@@ -64,6 +64,20 @@ set overflow [route_globally \
 
 estimate_parasitics -global_routing
 
+# Congestion map of the first global route. A failure to draw it is logged
+# and does not stop the routing.
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+if {[catch {
+    save_image -width 500 \
+        -area [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]] \
+        -display_option {"Heat Maps/Routing Congestion" true} \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $build/route_congestion.png
+} message]} {
+    puts "Congestion map not drawn: $message"
+}
+
 set report $build/route_timing.rpt
 set channel [open $report w]
 puts $channel "Global route\n[slack_summary]\n"
@@ -87,7 +101,7 @@ proc needs_repair {} {
 
 if {[needs_repair]} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 10 -verbose
     detailed_placement
