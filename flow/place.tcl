@@ -55,9 +55,11 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-# Extraction at sign-off put the far loads of a 90-load repair-buffer net 4 ps
-# over the 320 ps limit at FF, where the placement estimate had passed it, so
+# A 90-load repair buffer in the crowded west read 157 ps of slew here and
+# 321 ps at FF once routed and extracted, over the 320 ps limit. Fanout is
+# capped at 32 in the flow so that such nets are split before routing, and
 # slew is repaired with 10% to spare.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -verbose
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
