@@ -31,11 +31,6 @@ proc read_routed_constraints {{margins 1}} {
     read_constraints
     set_wire_rc -clock -layer M5
 
-    # scan_en is left free so that shift paths get hold repair. Its setup is
-    # a shift-mode figure at 100 MHz, so the flow doesn't repair it against
-    # the core_clk period.
-    set_false_path -setup -from [get_ports scan_en]
-
     # Shift mode runs both clocks as one scan clock and checks hold across
     # the register port, where the functional SDC has no hold check. The
     # flow puts those checks back so that one repair serves both modes.

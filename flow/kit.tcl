@@ -60,8 +60,10 @@ proc read_constraints {} {
     read_sdc $sdc_file
 
     # The flow times scan_en as an input, so that shift paths are repaired
-    # with the functional ones.
+    # with the functional ones. Its setup is a shift-mode figure at 100 MHz,
+    # so it is not repaired against the core_clk period.
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 
     # The SDC holds these derates already. They are set again so that the
     # flow's reports carry them with any SDC.
