@@ -574,12 +574,15 @@ In shift mode both clock ports carry the one 10 ns scan clock and no
 exception is set, so paths between the two domains are timed for setup and
 hold. There is no multicycle path and no false path inside one clock.
 
-The flow times with the functional SDC and changes it in three ways, none of
+The flow times with the functional SDC and changes it in four ways, none of
 which reaches sign-off: ``scan_en`` is left free and its setup is not
 repaired against 1 ns, the hold exceptions between the clocks are removed so
-that shift-mode hold is repaired, and the scan inputs get 50 ps of extra hold
+that shift-mode hold is repaired, the scan inputs get 50 ps of extra hold
 margin (``set_input_delay -min -50``), because extraction found their long
-wires up to 46 ps faster than the global-route estimate.
+wires up to 46 ps faster than the global-route estimate, and fanout is capped
+at 32 with 10% of the slew limit in hand, because a 90-load net read 157 ps
+of slew at placement and 321 ps at FF once routed (run record "First clean
+make signoff").
 
 11 Size
 =======
