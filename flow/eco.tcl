@@ -44,6 +44,21 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 set hold_target  3.0
 set setup_margin 20.0
 
+proc faster_master {name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavor]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $flavor]
+    if {$next eq ""} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $base$next]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+
 proc slower_master {name} {
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavor]} {
         return ""
@@ -131,6 +146,61 @@ for {set round 0} {$round < 12} {incr round} {
 puts "eco: $swaps cells swapped to a slower threshold"
 
 # ============================================================================
+# Hold at macro inputs by an earlier macro clock
+# ============================================================================
+
+# Where the data path of an SRAM input has no cell left to slow, the SRAM's
+# own clock buffer, which drives that one clock pin, is swapped to a faster
+# threshold so that the SRAM captures earlier. The SRAM inputs have hundreds
+# of ps of setup to spare. A swap stays only where the worst hold improves
+# and the worst setup keeps its margin.
+set endpoints {}
+foreach end [find_timing_paths -path_delay min -slack_max $hold_target \
+        -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    lappend endpoints [get_property $end endpoint]
+}
+set clock_buffers {}
+foreach pin $endpoints {
+    set macro [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        dict set clock_buffers [[$driver getInst] getName] [$driver getInst]
+    }
+}
+
+set earlier 0
+dict for {name buffer} $clock_buffers {
+    set master [$buffer getMaster]
+    set next [faster_master [$master getName]]
+    if {$next eq ""} {
+        continue
+    }
+    set hold_before  [worst_slack -min]
+    set setup_before [worst_slack -max]
+    $buffer swapMaster $next
+    set hold_after  [worst_slack -min]
+    set setup_after [worst_slack -max]
+    if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
+        $buffer swapMaster $master
+        puts [format "eco: %s kept, hold %.1f to %.1f ps" $name $hold_before $hold_after]
+        continue
+    }
+    puts [format "eco: %s to %s, hold %.1f to %.1f ps" $name [$next getName] $hold_before $hold_after]
+    incr earlier
+}
+puts "eco: $earlier SRAM clock buffers swapped to a faster threshold"
+
+# ============================================================================
 # Slew by threshold swap
 # ============================================================================
 
@@ -139,21 +209,6 @@ puts "eco: $swaps cells swapped to a slower threshold"
 # each net with a load within 8 ps of the limit is swapped to the next
 # faster threshold, which drives harder on the same footprint, where its
 # hold slack keeps 15 ps.
-proc faster_master {name} {
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavor]} {
-        return ""
-    }
-    set next [dict get {R L L SL SL ""} $flavor]
-    if {$next eq ""} {
-        return ""
-    }
-    set master [[ord::get_db] findMaster $base$next]
-    if {$master eq "NULL"} {
-        return ""
-    }
-    return $master
-}
-
 set slew_limit 312
 set hold_keep  15.0
 
@@ -191,7 +246,7 @@ dict for {name driver} $drivers {
 puts "eco: [dict size $drivers] drivers near the slew limit, $faster swapped to a faster threshold"
 
 set channel [open $report a]
-puts $channel "After $swaps slower and $faster faster threshold swaps\n[slack_summary]\n"
+puts $channel "After $swaps slower, $earlier clock and $faster faster threshold swaps\n[slack_summary]\n"
 close $channel
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max 3 -sort_by_slack -format end -digits 1                            >> $report
