@@ -85,7 +85,7 @@ verification document, section 2.
      - The core sized at 48% from the synthesized count reads about 50% after scan, tree and hold repair
      - minor
      - Utilization measured on the final layout; the outline is sized from the measured area at RTL freeze
-     - CI floorplan check; final-layout check (first full pass)
+     - CI floorplan check; final-layout check, 47.5% on the frozen outline (run record "Clean rebuild to sign-off")
    * - S1
      - The user cannot tell when a frame has drained, so a table load corrupts the last queued samples
      - serious

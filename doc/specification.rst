@@ -612,7 +612,8 @@ would come nearest 50,000 placed cells at about 57,000. The tree trials did
 not reduce the hold buffers, and three fewer groups would save about 2,400
 cells at the cost of the throughput margin on the sustained workload, so
 GROUPS stays at the planned 8 and is frozen with the RTL. The planned size
-of 50,000 is corrected to about 60,000 placed cells, of which about 8,300
-are hold buffers.
+of 50,000 is corrected to about 60,000 placed cells. The clean rebuild
+holds 60,603, of which 8,902 are hold buffers (run record "Clean rebuild to
+sign-off").
 The plan's split by unit is close except for the interpolator, whose seven
 stages hold about 500 more flip-flops than the plan's four.
