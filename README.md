@@ -64,12 +64,13 @@ Closed:
   the four-state reset simulation. The SDC sets no clock slew limit, so no
   clock-pin slew script is needed.
 
-Open:
+Open, and known weaknesses (signoff/pending is empty):
 - Margins are thin: +16.6 ps of setup at SS and +3.5 ps of hold at FF. The
   flow adds its own margins (specification, section 10), and the ECO stage
   mends the last few ps by threshold swaps on the routed database,
   including two SRAM clock buffers made faster.
-- About 8,900 hold buffers, two thirds of them on scan shift paths between
+- About 8,900 hold buffers. In the tree trial (run record "Clock tree
+  trials") two thirds of the hold-buffer chains ended at scan inputs, between
   flip-flops of different clock gates. Ordering each chain by clock gate
   after the tree is built would remove most of them; it is not done.
 - The cell count is 21% above the planned 50,000 (specification, section 11).
