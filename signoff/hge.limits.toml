@@ -87,3 +87,12 @@ max    = 8.0
 [[goal]]
 figure = "bench_cycles_per_sample"          # sustained, 97% of candidates culled
 max    = 11.0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die 187.92 x 185.76 um, from the final area of the frozen RTL at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 34908.1
