@@ -49,8 +49,8 @@ verification document, section 2.
    * - R4
      - A register write acknowledged just before a core reset is lost while cfg_ack still completes
      - serious
-     - The register block and the core side of the handshake     b belong to the register port reset
-     - ench test=reset_core (a core reset in each cycle of a register transfer)
+     - The register block and the core side of the handshake belong to the register port reset
+     - bench test=reset_core (a core reset in each cycle of a register transfer)
    * - R5
      - scan_en held at one value in every mode leaves the scan enable tree untimed
      - serious
@@ -94,8 +94,8 @@ verification document, section 2.
    * - S2
      - A register port reset alone clears RESl while the candidate port keeps accepting samples
      - serious
-     - While the register block is in reset, in_ready is low     b and the candidate path is flushed; RESl reset to 0 and must be written again
-     - ench test=reset_cfg
+     - While the register block is in reset, in_ready is low and the candidate path is flushed; RESl reset to 0 and must be written again
+     - bench test=reset_cfg
    * - S3
      - Long runs of survivors (16 full batches, then 517 empty) give 13.6 cycles per sample at 97% culled
      - serious
