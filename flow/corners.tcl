@@ -26,7 +26,7 @@ proc read_corner_libraries {} {
 # The SDC again once the tree exists, since port budgets count from the mean
 # register arrival. Clock wires are estimated on M5, whose resistance is well
 # below the platform's clock figure.
-proc read_routed_constraints {{margins 1}} {
+proc read_routed_constraints {} {
     set ::clock_tree_built 1
     read_constraints
     set_wire_rc -clock -layer M5
@@ -36,18 +36,6 @@ proc read_routed_constraints {{margins 1}} {
     # flow puts those checks back so that one repair serves both modes.
     unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
     unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-
-    # Extraction put the long scan input wires up to 46 ps faster than the
-    # estimate that the flow repairs on, so their hold gets 50 ps to spare.
-    if {!$margins} {
-        return
-    }
-    set core_scan_in {}
-    for {set chain 0} {$chain < 15} {incr chain} {
-        lappend core_scan_in "scan_in\[$chain\]"
-    }
-    set_input_delay {*}[at_mean_arrival core_clk] -min -50 [get_ports $core_scan_in]
-    set_input_delay {*}[at_mean_arrival cfg_clk]  -min -50 [get_ports {scan_in[15]}]
 }
 
 # Setup and hold at both corners, in ps

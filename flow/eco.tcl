@@ -23,7 +23,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
 
-read_routed_constraints 0
+read_routed_constraints
 set_propagated_clock [all_clocks]
 
 set report $build/eco_timing.rpt

@@ -265,9 +265,21 @@ spread_pins south M5 \
     [concat cfg_clk cfg_rst_n cfg_req cfg_we [bus cfg_addr] [bus cfg_wdata] cfg_ack [bus cfg_rdata]] \
     $east_start [expr {$core_right - 1.0}]
 
-# North: scan inputs to the west, outputs to the east
-spread_pins north M5 [concat scan_en [bus scan_in]] [expr {$core_left + 1.0}] $west_end
-spread_pins north M5 [bus scan_out] $east_start [expr {$core_right - 1.0}]
+# North: the scan enable
+spread_pins north M5 scan_en [expr {$core_left + 1.0}] $west_end
+
+# Scan ports stand beside the ends of their chains. Chain 15 holds the
+# cfg_clk flops by the register port, in the south-east corner. The core
+# chains take bands of equal height here and move to their bands' ends once
+# they are stitched.
+set band_height [expr {($core_top - $core_bottom) / 15}]
+for {set chain 0} {$chain < 15} {incr chain} {
+    set y [expr {$core_top - ($chain + 0.5) * $band_height}]
+    place_side_pin "scan_in\[$chain\]"  west M4 $y
+    place_side_pin "scan_out\[$chain\]" east M4 $y
+}
+place_side_pin {scan_in[15]}  east M4 [expr {$core_bottom + 4.0}]
+place_side_pin {scan_out[15]} east M4 [expr {$core_bottom + 8.0}]
 
 # Every port must have been placed.
 set unplaced {}

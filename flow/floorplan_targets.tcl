@@ -17,13 +17,16 @@ set occupancy_pin_edge    west
 
 # Ports by edge, first matching pattern wins
 set port_edges {
-    in_*        west
-    out_*       east
-    load_*      south
-    cfg_*       south
-    core_clk    south
-    core_rst_n  south
-    scan_*      north
+    in_*            west
+    out_*           east
+    load_*          south
+    cfg_*           south
+    core_clk        south
+    core_rst_n      south
+    scan_en         north
+    {scan_in\[15\]}  east
+    scan_in*        west
+    scan_out*       east
 }
 
 # Signal routing layers

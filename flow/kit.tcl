@@ -76,3 +76,45 @@ proc read_constraints {} {
 
     set_dont_use $dont_use
 }
+
+# ----------------------------------------------------------------------------
+# Side pins
+# ----------------------------------------------------------------------------
+
+# Places one pin on the west or east edge as near a height (um) as the pins
+# already there allow, keeping 0.3 um from each neighbour.
+proc place_side_pin {name edge layer y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set edge_x [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]
+    set below [expr {double([$die yMin]) / $units}]
+    set above [expr {double([$die yMax]) / $units}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $name} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            if {[$bpin getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            set box [$bpin getBBox]
+            if {($edge eq "west" && [$box xMin] != $edge_x) || ($edge eq "east" && [$box xMax] != $edge_x)} {
+                continue
+            }
+            set center [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+            if {$center <= $y && $center > $below} {
+                set below $center
+            } elseif {$center > $y && $center < $above} {
+                set above $center
+            }
+        }
+    }
+    set clearance 0.3
+    if {$above - $below < 2 * $clearance} {
+        error "no room for $name on the $edge edge near $y um"
+    }
+    set y [expr {min(max($y, $below + $clearance), $above - $clearance)}]
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($edge_x) / $units}] $y] \
+        -pin_size {0.240 0.024} -force_to_die_boundary
+}

@@ -127,7 +127,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     }
     lappend chains [serpentine $band]
 }
-lappend chains [serpentine $config_flops]
+
+# The cfg_clk flops lie in the south-east corner, so their chain starts at
+# its east end, next to its ports on the east edge.
+lappend chains [lreverse [serpentine $config_flops]]
 
 # A chain's last flop drives scan_out, which must never hang on a
 # synchronizer's first stage. The nearest other flop takes its place.
@@ -148,6 +151,18 @@ set chains $ordered
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
+
+# Each core chain's scan_in moves to the west edge at the height of its
+# first flop and its scan_out to the east edge at the height of its last,
+# so that no scan port has a wire across the core.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    set first_y [expr {double([lindex [center [lindex $flops 0]] 1]) / $units}]
+    set last_y  [expr {double([lindex [center [lindex $flops end]] 1]) / $units}]
+    set input_edge [expr {$chain == $config_chain ? "east" : "west"}]
+    place_side_pin "scan_in\[$chain\]"  $input_edge M4 $first_y
+    place_side_pin "scan_out\[$chain\]" east        M4 $last_y
+}
 
 # A port buffer stands inside the core next to the pin, for detailed
 # placement to legalize.
