@@ -66,12 +66,13 @@ INPUTS_floorplan = flow/kit.tcl flow/floorplan.tcl $(SDC) $(FLOW_BUILD)/1_synth.
 INPUTS_pdn       = flow/kit.tcl flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
 INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
-INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
+INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl flow/scan_order.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
 INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
                    $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
-INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl $(SDC) $(FLOW_BUILD)/7_eco.odb
+INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl flow/pins.tcl constraints/hge_func.sdc \
+                   constraints/hge_shift.sdc $(FLOW_BUILD)/7_eco.odb
 
 SETTINGS_synth     = $(CLOCK_PERIOD_PS) $(ABC_SCRIPT)
 SETTINGS_floorplan = $(CORE_UTILIZATION) $(REPAIR_ALLOWANCE) $(CORE_AREA_FIXED)
@@ -138,6 +139,8 @@ $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp
 
 $(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
 	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
+	SDC=constraints/hge_func.sdc  $(OPENROAD) -log $(FLOW_BUILD)/pins_func.log flow/pins.tcl
+	SDC=constraints/hge_shift.sdc $(OPENROAD) -log $(FLOW_BUILD)/pins_shift.log flow/pins.tcl
 
 # Hand-off views: abstract, netlist, Liberty at SS and FF, SPEF, SDC and GDS.
 # Each Liberty corner is written in an openroad session of its own.

@@ -251,6 +251,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# Scan order
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
@@ -264,7 +271,9 @@ set channel [open $report w]
 puts $channel "Before repair\n[slack_summary]\n"
 close $channel
 
-repair_timing -setup -repair_tns 100 -verbose
+# Setup repair stops at its margin, and routing and hold repair take a few
+# ps of it, so the tree stage keeps 10 ps in hand.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement
