@@ -50,12 +50,29 @@ read_liberty $library/fakeram_256x64.lib
 read_db $build/7_eco.odb
 read_spef $build/7_eco.spef
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
 # The SDC's driving cell would be counted into every arc of the model, so
-# the ports are driven ideally here and the integrator's driver is added at
-# the top.
+# the model is written from a copy without it, with ideal input edges, and
+# the integrator's driver is added at the top.
+set channel [open $sdc_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set model_sdc $views/model_$corner.sdc
+set channel [open $model_sdc w]
+set dropped 0
+foreach line $lines {
+    if {[string match set_driving_cell* $line]} {
+        incr dropped
+        continue
+    }
+    puts $channel $line
+}
+close $channel
+if {$dropped != 1} {
+    error "expected one set_driving_cell in $sdc_file, found $dropped"
+}
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
 set_input_transition 0 [all_inputs]
 
 write_timing_model -library_name hge_$process -cell_name hge $views/hge_$process.lib
