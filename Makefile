@@ -225,8 +225,9 @@ own-checks: final
 	tests/latency/run.sh
 	tests/xreset/xreset.sh
 
-# Every level from a clean checkout to GDS, the command, then the own checks;
-# the own checks run even when the command reports misses
-signoff: final report
+# Every level from a clean checkout to GDS and the hand-off views, the
+# command, then the own checks; the own checks run even when the command
+# reports misses
+signoff: final report views
 	$(SIGNOFF) --out build/signoff/hge; status=$$?; \
 	$(MAKE) own-checks && exit $$status
