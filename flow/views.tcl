@@ -17,6 +17,18 @@ file mkdir $views
 if {$corner eq "none"} {
     read_db $build/7_eco.odb
     write_abstract_lef -bloat_occupied_layers $views/hge.lef
+
+    # The abstract states no symmetry, and a placer then keeps the block at
+    # R0. The block may be mirrored in x and y.
+    set channel [open $views/hge.lef]
+    set text [read $channel]
+    close $channel
+    if {[regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SYMMETRY X Y ;\n" text] != 1} {
+        error "no SIZE line in $views/hge.lef"
+    }
+    set channel [open $views/hge.lef w]
+    puts -nonewline $channel $text
+    close $channel
     write_verilog -remove_cells {TAPCELL* FILLER*} $views/hge.v
     foreach mode {func shift} {
         file copy -force [file join [file dirname $sdc_file] hge_$mode.sdc] $views/hge_$mode.sdc
