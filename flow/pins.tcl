@@ -76,6 +76,23 @@ foreach clock {core_clk cfg_clk} {
     }
 }
 
+# Worst hold between the two clocks, which only shift mode times
+puts $channel "\nHold between the clocks, $mode mode"
+puts $channel [format "%-20s %-6s %10s  %s" crossing corner hold_ps endpoint]
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+    foreach corner {slow fast} {
+        set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+            -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $path] == 0} {
+            puts $channel [format "%-20s %-6s %10s" "$from to $to" [dict get {slow SS fast FF} $corner] untimed]
+            continue
+        }
+        set path [lindex $path 0]
+        puts $channel [format "%-20s %-6s %10.1f  %s" "$from to $to" [dict get {slow SS fast FF} $corner] \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # ============================================================================
 # Scan inputs
 # ============================================================================
