@@ -82,3 +82,22 @@ max    = 185.77
 [[goal]]
 figure = "utilisation_pct"
 max    = 48.0
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# The kit's fakeram model can't stand in for the project's one here, because
+# signoff takes out its OR write before simulating it. The patch gives the
+# project's model that write instead.
+[[fault]]
+patch = "tests/cases/faults/sram_or_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/full_queue_issue.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_reset_registers.patch"
+fails = "bench:run/test=reset_core"
