@@ -101,3 +101,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/core_reset_registers.patch"
 fails = "bench:run/test=reset_core"
+
+# Synthesized and linked without layout. Only the synchronizer item is
+# judged, since the netlist before scan stitching also shows an unlisted
+# scan_en crossing in shift mode, which the final netlist does not.
+[[fault]]
+patch = "tests/cases/faults/unsynchronized_request.patch"
+build = "make synth && openroad -exit -no_splash -threads 4 tests/faults/netlist_db.tcl"
+fails = "crossings:synchroniser/cfg_port.request_reg"
