@@ -109,3 +109,13 @@ fails = "bench:run/test=reset_core"
 patch = "tests/cases/faults/unsynchronized_request.patch"
 build = "make synth && openroad -exit -no_splash -threads 4 tests/faults/netlist_db.tcl"
 fails = "crossings:synchroniser/cfg_port.request_reg"
+
+[[fault]]
+patch   = "tests/cases/faults/late_gather_return.patch"
+command = "tests/latency/run.sh"
+says    = "round trip of 6 cycles exceeds the limit of 5"
+
+[[fault]]
+patch   = "tests/cases/faults/tail_valid_no_reset.patch"
+command = "tests/xreset/xreset.sh"
+says    = "XRESET FAIL out_valid is x"
