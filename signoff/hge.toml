@@ -119,3 +119,27 @@ says    = "round trip of 6 cycles exceeds the limit of 5"
 patch   = "tests/cases/faults/tail_valid_no_reset.patch"
 command = "tests/xreset/xreset.sh"
 says    = "XRESET FAIL out_valid is x"
+
+[[fault]]
+name    = "crossed_scan_chains"
+build   = "openroad -exit -no_splash -threads 4 tests/faults/cross_chains.tcl"
+command = "SCAN_DB=build/flow/7_eco.odb flow/scan_shift.sh"
+says    = "SCAN FAIL 2 of 16 chains"
+needs   = ["build/flow/7_eco.odb"]
+release = true
+
+[[fault]]
+name    = "mirrored_feature_bank"
+build   = "openroad -exit -no_splash -threads 4 tests/faults/mirror_bank.tcl"
+command = "PLACED_DB=build/flow/7_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
+says    = "FAIL  feature_pins"
+needs   = ["build/flow/7_eco.odb"]
+release = true
+
+[[fault]]
+name    = "slvt_share"
+build   = "openroad -exit -no_splash -threads 4 tests/faults/slvt_swap.tcl"
+command = "CHECK_DB=build/flow/7_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
+says    = "FAIL  SLVT on"
+needs   = ["build/flow/7_eco.odb"]
+release = true
