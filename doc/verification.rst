@@ -99,3 +99,30 @@ Samples of a section leave in the listed order. A reset drops the samples of
 the current section that have not left, so the samples received from that
 section before the reset must be the first ones of its list, in order, and
 the bench then moves on to the next section.
+
+4 Planted faults
+================
+
+Sign-off plants each fault in the table below in a copy of the project and
+its build, and the named check must then fail where it passed before. The
+patches are kept in ``tests/cases/faults/``, and the scripts that link a
+netlist database or edit the final database are in ``tests/faults/``. The
+last three faults need the routed layout, so they are planted only at a
+release. The kit's fakeram model is not used for the first fault, because
+sign-off corrects its OR write before simulation. The project's own SRAM
+model is patched with that write instead.
+
+======================= ================================================= ==========================
+Fault                   Change                                            Caught by
+======================= ================================================= ==========================
+sram_or_write           SRAM model ORs a write into the old word          bench
+full_queue_issue        hash issues with the bank queues full             bench
+core_reset_registers    core reset clears RES0 to RES7 (design review,    bench, test=reset_core
+                        item R4)
+unsynchronized_request  register request taken without its synchronizer   crossings
+late_gather_return      three registers added in the gather return        ``tests/latency/run.sh``
+tail_valid_no_reset     output queue tail flag kept through reset         ``tests/xreset/xreset.sh``
+crossed_scan_chains     chains 3 and 7 swap their scan inputs             ``flow/scan_shift.sh``
+mirrored_feature_bank   one feature bank mirrored in place                ``flow/check_floorplan.tcl``
+slvt_share              every LVT cell swapped to SLVT                    ``flow/check_vt.tcl``
+======================= ================================================= ==========================
