@@ -13,8 +13,10 @@ The architecture plan was reviewed against the requirements alone, before any
 design work, by working concrete cases through it: ordinary operation; limits,
 errors and mode changes; and the budgets. A second reading of the plan and the
 requirements added cases S1 to S3. The plan was then fixed as the
-specification and the interface document state. Each finding below names the
-test or run that covers it.
+specification and the interface document state. After the first full pass
+to sign-off, what had landed was read again against the requirements, which
+added R12 to R15 (section 3). Each finding names the test or run that covers
+it.
 
 2 Findings
 ==========
@@ -101,3 +103,40 @@ verification document, section 2.
      - serious
      - The sustained workload is defined by the ray traversal (runs of 2 to 6 survivors); the long-run figure is stated as outside it
      - bench test=workload; queue model
+
+3 Findings after the first full pass
+====================================
+
+The findings on the signed-off layout of the first full pass (run record
+"Clean rebuild to sign-off") are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Rows R4 and S2 of the table above had a letter of "bench" moved into the fix column
+     - minor
+     - Rows mended
+     - this table
+   * - R13
+     - The scan inputs needed a flow-only hold margin of 50 ps because their wires ran from pins on the north-west to bands as far as the south edge (34 to 301 um, with 3 to 7 buffers each)
+     - minor
+     - Each scan port stands beside the end of its chain, and the margin is removed (specification, section 6)
+     - scan input table of the report stage, with wire lengths and hold slacks, and sign-off slack in both modes (run record "Scan ports by their chains")
+   * - R14
+     - The FF hold slack of +3.5 ps rests on two SRAM clock buffers made faster and on the macro's typical-only hold figure of 50 ps
+     - serious
+     - None in the design. The slack at every SRAM input pin at FF and SS, and what a hold figure 10 ps larger would leave, are stated in the specification, section 10
+     - SRAM pin table of the report stage (run record "Scan ports by their chains")
+   * - R15
+     - About 8,900 hold buffers, 21% over the planned cell count; two thirds of the hold-buffer chains of the tree trial ended at scan inputs between flip-flops of different clock gates
+     - minor
+     - Each chain is ordered by clock arrival within its 6 um columns once the tree is built (specification, section 6)
+     - hold buffer counts of the tree stage and placed cells at sign-off (run record "Scan ports by their chains")
+

@@ -459,14 +459,17 @@ both clock ports carry the 100 MHz scan clock. There are 16 scan chains: 15
 in the ``core_clk`` domain and chain 15 in the ``cfg_clk`` domain. Every
 flip-flop is a scan flip-flop (SDFHx1, which has only an inverted output, so
 the data inverts at each stage of a chain). The chains are stitched by
-location after global placement: the ``core_clk`` flip-flops are split into
-15 bands of equal count from north to south (631 or 632 each), each ordered
-west to east in a serpentine over 6 um columns, since ``scan_in`` enters on
-the north-west and ``scan_out`` leaves on the north-east. Chain 15 holds the
-58 ``cfg_clk`` flip-flops. No chain ends on the first stage of a
-synchronizer. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
-the wrapper ``hge_clock_gate``, with the test enable on ``scan_en``, one for
-each pipeline register group.
+location after global placement. The ``core_clk`` flip-flops are split into
+15 bands of equal count from north to south (631 or 632 each), and each band
+is ordered west to east in a serpentine over 6 um columns. Chain 15 holds the
+58 ``cfg_clk`` flip-flops, which lie in the south-east corner by the register
+port, and runs from east to west. Each scan port is placed beside the end of
+its chain: ``scan_in`` on the west edge at the height of the band's first
+flip-flop and ``scan_out`` on the east edge at the height of its last, and
+both ports of chain 15 on the east edge. No scan wire then crosses the core.
+No chain ends on the first stage of a synchronizer. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind the wrapper ``hge_clock_gate``, with the test
+enable on ``scan_en``, one for each pipeline register group.
 
 The ``core_clk`` tree is balanced over the flip-flops, the clock gates and
 the ten SRAM clock pins together. The SRAM pins are taken off the net before
@@ -485,14 +488,18 @@ also removes the functional hold exceptions between the two clocks before
 hold repair, so that one repair meets both modes.
 
 The ``core_clk`` tree is gated at 94 clock gates whose subtrees differ in
-depth, so the registers' arrivals spread over about 100 ps at SS. Of the
-8,312 hold buffers of the tree-stage trial, 4,525 of the 6,700 chains end at
-a scan input, where neighbouring flip-flops of a chain hang on different
-gates. Delaying each gate's clock pin to equalize the mean arrival of its
-registers was tried at the tree stage and made the hold violation before
-repair worse (run record "Clock tree trials"), so the tree is kept as the
-builder makes it. Ordering each chain by clock gate after the tree is built
-would remove most of the scan hold buffers, and is not done.
+depth, so the registers' arrivals spread over about 100 ps at SS. Where
+neighbouring flip-flops of a chain hang on different gates, a scan input is
+often clocked later than the flip-flop that feeds it and needs hold buffers.
+Of the 8,312 hold buffers of the tree-stage trial, 4,525 of the 6,700 chains
+ended at a scan input. Delaying each gate's clock pin to equalize the mean
+arrival of its registers made the hold violation before repair worse (run
+record "Clock tree trials"), so the tree is kept as the builder makes it.
+Instead, once the tree is built, the flip-flops within each 6 um column of a
+chain are put in order of falling clock arrival at SS. Chain membership,
+columns and ports stay as stitched, and only the step from one column to the
+next can still need hold buffers. On one placement this cut the tree stage's
+hold buffers from 8,309 to 4,368.
 
 7 Memories
 ==========
@@ -514,7 +521,8 @@ stand in two rows of four around the hub, as mirrored pairs whose pin edges
 face a shared channel, and the hub (bank queues, butterflies, corner columns
 and interpolator) lies between the rows. The candidate stream enters on the
 west edge, the feature stream leaves on the east edge, loads, registers,
-clocks and resets enter on the south edge, and scan on the north edge.
+clocks and resets enter on the south edge, and ``scan_en`` on the north
+edge. The scan ports stand beside the ends of their chains (section 6).
 
 Utilization is the area of cells, taps and macros over the core area, fill
 and decap excluded, measured on the final layout. Until the RTL is frozen
@@ -574,15 +582,17 @@ In shift mode both clock ports carry the one 10 ns scan clock and no
 exception is set, so paths between the two domains are timed for setup and
 hold. There is no multicycle path and no false path inside one clock.
 
-The flow times with the functional SDC and changes it in four ways, none of
-which reaches sign-off: ``scan_en`` is left free and its setup is not
-repaired against 1 ns, the hold exceptions between the clocks are removed so
-that shift-mode hold is repaired, the scan inputs get 50 ps of extra hold
-margin (``set_input_delay -min -50``), because extraction found their long
-wires up to 46 ps faster than the global-route estimate, and fanout is capped
-at 32 with 10% of the slew limit in hand, because a 90-load net read 157 ps
-of slew at placement and 321 ps at FF once routed (run record "First clean
-make signoff").
+The flow times with the functional SDC and changes it in three ways, none of
+which reaches sign-off. ``scan_en`` is left free and its setup is not
+repaired against 1 ns. The hold exceptions between the clocks are removed so
+that shift-mode hold is repaired. Fanout is capped at 32 with 10% of the slew
+limit in hand, because a 90-load net read 157 ps of slew at placement and
+321 ps at FF once routed (run record "First clean make signoff"). Until the
+scan ports were moved beside their chains, the scan inputs also had 50 ps of
+extra hold margin, because extraction found their wires of up to 301 um as
+much as 46 ps faster than the global-route estimate. With the ports beside
+the chains those wires are a few um long and the margin is gone (run record
+"Scan ports by their chains").
 
 11 Size
 =======
