@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco final report views clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final report views hold-sinks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -152,6 +152,10 @@ views: final report
 	VIEW_CORNER=none $(OPENROAD) -log $(VIEWS)/views_none.log flow/views.tcl
 	VIEW_CORNER=slow $(OPENROAD) -log $(VIEWS)/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(VIEWS)/views_fast.log flow/views.tcl
+
+# Loads of the hold buffer chains on the final layout
+hold-sinks: final
+	$(OPENROAD) -log $(FLOW_BUILD)/hold_sinks.log flow/hold_sinks.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -6,66 +6,541 @@
 Amaranth-HGE Integration Notes
 ===============================
 
-1 Block
-=======
+1 Block and views
+=================
 
-``hge`` is one flat hard block with ten ``fakeram_256x64`` macros inside.
-The renderer carries eight instances, one per screen region. Ports and
-registers are given in the interface document, and the sizes, clocks and
-floorplan in the specification.
-
-2 Views
-=======
+``hge`` is one flat hard block on ASAP7 with ten ``fakeram_256x64`` macros and
+about 56,000 placed standard cells (56,065 in run record "Scan ports by
+their chains"). The core runs on ``core_clk`` at 1.0 GHz and the register port on
+``cfg_clk`` at 200 MHz. Setup is signed off at SS (0.63 V, 100 C), and hold at
+SS and at FF (0.77 V, 0 C), in the functional mode (``func``) and the scan
+shift mode (``shift``). The renderer carries eight identical instances, one
+per screen region, and each figure below holds for every instance. Ports,
+registers and reset behaviour are specified in the interface document, and
+clocking and floorplan in the specification.
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/views``. They are listed in the table below.
 
-================== ============================================================
-File               Content
-================== ============================================================
-hge.gds            layout, streamed from the final database
-hge.lef            abstract, with the occupied layers blocked
-hge.v              netlist, without taps and fill
-hge.spef           parasitics from the kit's extraction rules
-hge_SS.lib         timing model at SS, 0.63 V, 100 C
-hge_FF.lib         timing model at FF
-hge_func.sdc       functional mode constraints
-hge_shift.sdc      scan shift mode constraints
-================== ============================================================
+================ ============================================================
+View             Content
+================ ============================================================
+hge.gds          layout of the final database
+hge.lef          abstract, with M1 to M9 obstructed over the whole outline
+hge.v            netlist, without taps and fill
+hge.spef         parasitics of the final layout, one set for all corners,
+                 since the kit has one set of extraction rules
+hge_SS.lib       timing model at SS
+hge_FF.lib       timing model at FF
+hge_func.sdc     constraints of the functional mode
+hge_shift.sdc    constraints of the scan shift mode
+model_slow.sdc   the functional constraints as the SS model was written from
+                 them
+model_fast.sdc   the functional constraints as the FF model was written from
+                 them
+================ ============================================================
 
-Each timing model is written in a session with only its own corner loaded,
-so the fast model does not carry the slow corner's delays. The models are
-written with ideal input drive, so the driver at the top must be added
-there. Every figure that passes through an SRAM rests on the macro's
-typical-only view and is an estimate.
+Each timing model is written in a session that loads only its own corner, so
+the FF model carries no SS delay. Both are written from the functional
+constraints with the SDC's driving cell removed and with ideal input edges
+(zero transition), because a driver in the SDC would be folded into every
+input arc. The top level adds its driver, and since the output arcs are tables
+over the load, the top level's load applies too. The clock ports carry the
+internal insertion delay as minimum and maximum clock tree paths. A model
+holds only the paths that begin or end at a port, so checks inside the block,
+such as the shift-mode crossings of section 6, are not in it.
 
-3 Outline and pins
+Both SDCs source a Tcl file of the installed sign-off command, whose
+``at_mean_arrival`` finds the register nearest the mean clock arrival (section
+7). They can therefore be read only where that command is installed, and they
+give that reference only on the built layout.
+
+2 Outline and pins
 ==================
 
-The die is 187.92 um wide and 185.76 um high, with a 2.16 um margin around
-the core. Signal pins lie on M4 on the west and east edges and on M5 on the
-south and north edges, as listed in the table below.
+The die is 187.92 um wide and 185.76 um high (34,908 um2), and the core is
+183.60 x 181.44 um, which leaves a margin of 2.16 um with no cells inside each
+edge (the specification, section 8). Every signal pin is 0.024 um wide and
+reaches 0.24 um into the outline. Along its edge, each pin centre lies
+0.012 um plus a multiple of 0.048 um from the lower-left corner, which puts it
+on the kit's M4 and M5 tracks in R0 when that corner is on the 0.048 um grid.
 
-========== ===== ========================================================
-Edge       Layer Ports
-========== ===== ========================================================
-West       M4    ``in_valid``, ``in_ready``, ``in_data``
-East       M4    ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``
-South      M5    ``load_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``
-North      M5    ``scan_en``, ``scan_in``, ``scan_out``
-========== ===== ========================================================
+The ports lie on the edges in R0 as given in the table below, west and east
+from north to south, south and north from west to east. Positions are pin
+centres in the abstract of run record "Scan ports by their chains", as heights
+above the south edge on the west and east edges and as distances from the west
+edge on the south edge.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the supply
-meshes, and ``VDD`` and ``VSS`` are pins on the M9 straps (1.6 um wide, on a
-21.6 um pitch). The block's own static drop is given in the run records and
-must be shared with the top's.
+====== ===== ============================================ ==================
+Edge   Layer Ports, in order                              Position (um)
+====== ===== ============================================ ==================
+West   M4    ``in_data[0]`` to ``in_data[127]``           182.3 to 93.9
+West   M4    ``in_valid``, ``in_ready``                   93.2, 92.6
+West   M4    ``in_data[128]`` to ``in_data[255]``         91.8 to 3.5
+West   M4    ``scan_in[0]`` to ``scan_in[14]``            157.5 to 35.1
+East   M4    ``out_data[0]`` to ``out_data[127]``         182.3 to 98.5
+East   M4    ``out_valid``, ``out_ready``                 97.8, 97.2
+East   M4    ``out_tag[0]`` to ``out_tag[13]``            96.5 to 87.9
+East   M4    ``out_data[128]`` to ``out_data[255]``       87.3 to 3.5
+East   M4    ``scan_out[0]`` to ``scan_out[14]``          138.4 to 18.4
+East   M4    ``scan_in[15]``, ``scan_out[15]``            7.8, 8.4
+South  M5    ``load_valid``, ``load_ready``,              3.5 to 52.6
+             ``load_addr[11:0]``, ``load_data[63:0]``
+South  M5    ``core_rst_n``, ``core_clk``                 104.8, 109.8
+South  M5    ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,     162.0 to 184.6
+             ``cfg_we``, ``cfg_addr[7:0]``,
+             ``cfg_wdata[31:0]``, ``cfg_ack``,
+             ``cfg_rdata[31:0]``
+North  M5    ``scan_en``                                  west of the north
+                                                          feature banks
+====== ===== ============================================ ==================
 
-4 Clocks
+Only ``scan_en`` is on the north edge. Each scan port stands beside the end
+of its chain (the specification, section 6). The core chains are 15 bands of
+equal flip-flop count (631 or 632) from north to south, chain 0 northmost.
+Each ``scan_in[0]`` to ``scan_in[14]`` is placed on the west edge at the
+height of its chain's first flip-flop and each ``scan_out[0]`` to
+``scan_out[14]`` on the east edge at the height of its last, so their heights
+move with the placement of each run. Chain 15 holds the 58 ``cfg_clk``
+flip-flops, which lie in the south-east corner by the register port, and both
+its ports are on the east edge near that corner. Each scan pin keeps at least
+0.3 um from its neighbours. The west edge carries 273 pins, the east edge 289,
+the south edge 157 and the north edge one. Exact positions are in the LEF.
+
+3 Orientation
+=============
+
+The four orientations of the table below are allowed. The table gives the edge
+on which each group of ports lies in each of them.
+
+=========== ========= ========= ===================== ======= ============================
+Orientation Candidate Feature   Loads, register port, scan_en Order along the edges
+            stream    stream    clocks, resets
+=========== ========= ========= ===================== ======= ============================
+R0          west      east      south                 north   as in section 2
+MY          east      west      south                 north   south edge reversed,
+                                                              register port at the west
+                                                              end
+MX          west      east      north                 south   west and east edges
+                                                              reversed, chain 0 southmost
+R180        east      west      north                 south   every edge reversed
+=========== ========= ========= ===================== ======= ============================
+
+The core chains' ``scan_in`` pins go with the candidate stream, and their
+``scan_out`` pins and both ports of chain 15 with the feature stream. Chain
+15's ports therefore stay near the register port's corner in every
+orientation.
+
+R0 suits an instance with the ray marcher to its west, the MLP engine to its
+east and the DMA to its south. MY suits an instance whose ray marcher is to its
+east and MLP engine to its west, MX one whose DMA lies to its north, and R180
+one with both changes. Two instances that face one DMA channel, for example,
+are placed R0 above it and MX below it.
+
+Quarter turns (R90, R270 and their mirrors) are not allowed. The west and east
+pins are on M4, which runs horizontally in the kit, and the south and north
+pins on M5, which runs vertically, so each pin is reached straight along its
+layer from outside. After a quarter turn the M4 pins would stand on the
+south and north edges across the M4 direction, and the M5 pins on the west and
+east edges across the M5 direction, off the top level's tracks. The block's
+standard-cell rows are horizontal, as the kit's rows are, and would become
+vertical. The supply straps follow the kit's directions as well: M8 straps run
+horizontally and the M9 straps that carry the pins run vertically, under the
+horizontal layer above M9. Turned, the M9 pins would lie across the M9
+direction and parallel to the layer above.
+
+The abstract states ``SYMMETRY X Y``, so a placer that reads the allowed
+orientations from the LEF accepts all four.
+
+The outline is a whole number of 0.048 um pitches wide and high, and the first
+track lies 0.012 um in, so mirroring moves the pin centres half a pitch off the
+tracks. The lower-left corner of a placed instance is therefore put on the grid
+of the table below, which holds the pins on the kit's M4 and M5 tracks (offset
+0.012 um, pitch 0.048 um, counted from the top level's origin) and the corner
+on the kit's rows (0.27 um) and sites (0.054 um).
+
+=========== =============================== ==============================
+Orientation x of the lower-left corner      y of the lower-left corner
+=========== =============================== ==============================
+R0          multiple of 0.432 um            multiple of 2.16 um
+MY          0.216 um + multiple of 0.432 um multiple of 2.16 um
+MX          multiple of 0.432 um            1.08 um + multiple of 2.16 um
+R180        0.216 um + multiple of 0.432 um 1.08 um + multiple of 2.16 um
+=========== =============================== ==============================
+
+4 Spacing
+=========
+
+No top-level wire can cross an instance, because the abstract obstructs M1 to
+M9 over the whole outline. Every connection reaches a pin at the outline from
+outside. Inside the outline the block keeps its cells 2.16 um from each edge.
+Outside it the top level must place end caps and taps at the ends of the rows
+that the instance cuts, a port buffer for each signal pin, and the wire that
+brings each pin onto a track. The pin density of each edge is given in the
+table below (abstract of run record "Scan ports by their chains").
+
+====== ===== ===== ========================== ======================
+Edge   Layer Pins  Pitch of the stream pins   Tracks per pin
+                   (um)
+====== ===== ===== ========================== ======================
+West   M4    273   0.672 to 0.720             14 to 15
+East   M4    289   0.624 to 0.672             13 to 14
+South  M5    157   0.624 to 0.672 (loads),    13 to 14 (loads), 6 to
+                   0.288 to 0.336 (register   7 (register port)
+                   port)
+North  M5    1     none                       none
+====== ===== ===== ========================== ======================
+
+On the west and east edges there is one pin about every 2.5 rows of 0.27 um,
+so one column of port buffers (``BUFx2_ASAP7_75t_R`` is 0.27 um wide,
+``BUFx4_ASAP7_75t_R`` 0.378 um) beside a tap or end cap (0.108 um) serves an
+edge. The spacing given in the table below is a recommendation derived from
+these figures and from the supply pins of section 5. It is not a rule of the
+kit.
+
+========================== ============================ ==================================================
+Place                      Recommendation               Reason
+========================== ============================ ==================================================
+Every edge                 a band of 2.16 um that holds room for one column of port buffers and a tap,
+                           only end caps, taps and the  with space to legalize them, and one step of the
+                           port buffers of the instance grid of section 3, which keeps the rows and tracks
+                                                        of the top level in step
+Two instances side by side 6.48 um between the outlines origins 194.4 um apart, the smallest multiple of
+                                                        the 21.6 um supply pin pitch above the width, put
+                                                        the M9 pins of two instances of one orientation on
+                                                        one grid (section 5), and the gap holds both bands
+                                                        with 2.16 um between them
+South edge                 the band, and a routing      the 78 table-load wires to the DMA, the 77
+                           channel wherever a block     register port wires and the clock and reset wires
+                           stands in the way of the     cannot cross a block in their way
+                           south-edge wires
+West and east edges        the band only                the M4 pins are reached straight along their
+                                                        tracks, so the ray marcher and the MLP engine can
+                                                        stand at the outer edge of the band
+========================== ============================ ==================================================
+
+5 Supply
 ========
 
-``core_clk`` arrives at the registers about 340 ps after the port at SS, and
-``cfg_clk`` is delayed inside the block to the same mean arrival, so that in
-scan shift, where one clock drives both ports, the register port crossings
-meet hold. At the top the two clock ports must therefore be driven with
-matched latency in shift mode. Port budgets in the SDC count from the mean
-register arrival, as the timing models do.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, nine shapes for each
+net. The straps are 1.6 um wide on a 21.6 um pitch, with 1.6 um between each
+``VSS`` strap and the ``VDD`` strap east of it, and run vertically over about
+the height of the core (exact shapes in the LEF). In R0 the centres of the
+``VSS`` straps lie 7.56 um + n x 21.6 um from the west edge and those of
+``VDD`` 3.2 um further east, for n = 0 to 8. The ``VSS`` straps are symmetric
+about the middle of the outline and keep their places under MY and R180, while
+each ``VDD`` strap moves to 3.2 um west of its ``VSS`` strap. Horizontal M8
+straps of the same width and pitch lie under the pins and are connected inside
+the block.
+
+The top level must feed all nine shapes of each net, because the block's
+IR-drop figure assumes an ideal supply at each of them. The abstract leaves the
+layer above M9 unobstructed, so a top-level mesh on that layer can cross an
+instance and connect to its straps.
+
+The static IR-drop limit is 2% of the supply per rail (14 mV of the 0.7 V
+typical supply), for the block and the top level together, since their drops
+add. The block's share and the share left to the top level are given in the
+table below (run record "Scan ports by their chains", estimates).
+
+====== ================== ======================
+Rail   Block              Left to the top level
+====== ================== ======================
+VDD    0.73% (5.08 mV)    1.27% (8.92 mV)
+VSS    0.66% (4.65 mV)    1.34% (9.35 mV)
+====== ================== ======================
+
+The drop is static, with an ideal supply at each of the nine M9 pin shapes per
+net, at the typical corner on the sustained workload. On that workload the
+block draws 55.7 mW (about 80 mA at 0.7 V), and eight instances about 446 mW.
+Of the 55.7 mW, 43.3 mW is SRAM power, which makes both figures estimates.
+Sign-off counts each SRAM at the power of its typical-only Liberty view on the
+workload (2.83 mW) plus the 1.5 mW per SRAM set in the specification's limits,
+4.33 mW in all. The requirement counts each SRAM at 1.5 mW, so the block's
+figure is higher than that rule alone would give.
+
+6 Clocks
+========
+
+The insertion delay of each clock, from its port to the mean arrival at its
+registers, is given in the table below (sign-off's report of run record "Scan
+ports by their chains"). Both modes time the same trees, so the figures are
+equal in ``func`` and ``shift``.
+
+========== ========== ========== ==========
+Clock      SS (ps)    TT (ps)    FF (ps)
+========== ========== ========== ==========
+core_clk   295.7      216.2      171.9
+cfg_clk    317.4      229.3      178.2
+========== ========== ========== ==========
+
+The ``core_clk`` registers spread over 88 ps at SS (252.1 to 340.1 ps). At SS
+the registers on port paths lie within 44 ps of the mean for ``core_clk`` and
+within 12 ps for ``cfg_clk``. The worst clock-pin slew is 43.9 ps at TT. The
+ten SRAM clock pins hang on the tree near the mean register arrival (the
+specification, section 6). Both clock ports are on the south edge (section 2).
+
+In ``func`` the two clocks are asynchronous. The register port crosses by its
+four-phase handshake through synchronizers, and each crossing path is bounded
+by one ``core_clk`` period whatever the latencies, so the top level needs no
+phase or latency relation between the two ports.
+
+In ``shift`` one 100 MHz scan clock drives both clock ports, and the register
+port crossings are timed for setup and hold. The ``cfg_clk`` tree is delayed at
+its root by a chain of ``BUFx2`` cells to the mean register arrival of
+``core_clk`` (the specification, section 6), so the top level must deliver the
+scan clock to the two ports with matched latency. The hold slack of the
+crossings bounds the mismatch, as given in the table below (shift-mode hold
+timing of the report stage, with extracted parasitics, in run record "Scan
+ports by their chains").
+
+=================== ============================== ======== ======== ==========================
+Crossing            Worst endpoint                 Hold SS  Hold FF  Limit on the cfg_clk port
+                                                   (ps)     (ps)
+=================== ============================== ======== ======== ==========================
+cfg_clk to core_clk ``regs.drop_flag_reg``         90.0     30.5     at most 30 ps earlier than
+                                                                     core_clk
+core_clk to cfg_clk ``cfg_port.cfg_rdata[16]_reg`` 20.9     12.3     at most 12 ps later than
+                                                                     core_clk
+=================== ============================== ======== ======== ==========================
+
+The slacks already include the block's 8 ps hold uncertainty and 5% OCV. The
+scan clock must therefore reach ``cfg_clk`` between 30 ps before and 12 ps
+after it reaches ``core_clk`` at FF, with the top level's variation on the
+two branches counted in. The timing models cannot check this, since the
+crossings lie inside the block, so it is checked at the top level with these
+figures or with the netlist and SPEF.
+
+In ``shift`` there are 16 chains, 0 to 14 on ``core_clk`` and 15 on
+``cfg_clk``. Every flip-flop is an ``SDFHx1``, whose only output is inverted,
+so the data inverts at each stage of a chain (the specification, section 6).
+
+7 Port budgets
+==============
+
+The budgets that the block assumes at its ports are those of its two SDCs.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF. Delays are given in ps as maximum / minimum, and in ``shift`` every port
+has 40% of the 10 ns period. Each table below also gives what the port meets
+at the block boundary in the RTL. In the netlist each port also passes a port
+buffer, and many inputs pass hold buffers.
+
+7.1 Candidate stream
+--------------------
+
+The candidate stream on the west edge has the budgets in the table below.
+
+=================== === ======== =========== =========== ================= ==========================================
+Port                Dir Clock    func (ps)   shift (ps)  Drive or load     At the boundary
+=================== === ======== =========== =========== ================= ==========================================
+``in_valid``        in  core_clk 450 / 0     4000 / 0    BUFx4_ASAP7_75t_R through logic to the transfer enables of
+                                                                           the skid and C0 registers and to
+                                                                           ``in_ready``
+``in_data[255:0]``  in  core_clk 450 / 0     4000 / 0    BUFx4_ASAP7_75t_R skid register directly, C0 register
+                                                                           through one AO21 gate. Bits 62, 126, 190
+                                                                           and 254 are not read.
+``in_ready``        out core_clk 450 / 0     4000 / 0    10 fF             flip-flop
+=================== === ======== =========== =========== ================= ==========================================
+
+7.2 Feature stream
+------------------
+
+The feature stream on the east edge has the budgets in the table below.
+
+=================== === ======== =========== =========== ================= ==========================================
+Port                Dir Clock    func (ps)   shift (ps)  Drive or load     At the boundary
+=================== === ======== =========== =========== ================= ==========================================
+``out_ready``       in  core_clk 400 / 0     4000 / 0    BUFx4_ASAP7_75t_R through logic to the clock-gate enables of
+                                                                           the output queue and its control
+                                                                           flip-flops
+``out_valid``       out core_clk 400 / 0     4000 / 0    10 fF             flip-flop
+``out_data[255:0]`` out core_clk 400 / 0     4000 / 0    10 fF             flip-flop
+``out_tag[13:0]``   out core_clk 400 / 0     4000 / 0    10 fF             flip-flop
+=================== === ======== =========== =========== ================= ==========================================
+
+7.3 Table load
+--------------
+
+The table-load stream on the south edge has the budgets in the table below.
+
+=================== === ======== =========== =========== ================= ==========================================
+Port                Dir Clock    func (ps)   shift (ps)  Drive or load     At the boundary
+=================== === ======== =========== =========== ================= ==========================================
+``load_valid``      in  core_clk 550 / 0     4000 / 0    BUFx4_ASAP7_75t_R through logic to the clock-gate enable of
+                                                                           the load register and to the write strobes
+``load_addr[11:0]`` in  core_clk 550 / 0     4000 / 0    BUFx4_ASAP7_75t_R load register directly, and the write
+                                                                           strobes through the address decode
+``load_data[63:0]`` in  core_clk 550 / 0     4000 / 0    BUFx4_ASAP7_75t_R load register directly
+``load_ready``      out core_clk 550 / 0     4000 / 0    10 fF             flip-flop
+=================== === ======== =========== =========== ================= ==========================================
+
+7.4 Register port
+-----------------
+
+The register port on the south edge runs on ``cfg_clk`` and has the budgets in
+the table below.
+
+=================== === ======== =========== =========== ================= ==========================================
+Port                Dir Clock    func (ps)   shift (ps)  Drive or load     At the boundary
+=================== === ======== =========== =========== ================= ==========================================
+``cfg_req``         in  cfg_clk  2500 / 0    4000 / 0    BUFx4_ASAP7_75t_R through logic to the request register
+                                                                           (past its reset gate) and to the
+                                                                           clock-gate enable of the field registers
+``cfg_we``          in  cfg_clk  2500 / 0    4000 / 0    BUFx4_ASAP7_75t_R field register directly
+``cfg_addr[7:0]``   in  cfg_clk  2500 / 0    4000 / 0    BUFx4_ASAP7_75t_R field register directly
+``cfg_wdata[31:0]`` in  cfg_clk  2500 / 0    4000 / 0    BUFx4_ASAP7_75t_R field register directly. Bits 12 to 31 are
+                                                                           not read.
+``cfg_ack``         out cfg_clk  2500 / 0    4000 / 0    10 fF             flip-flop
+``cfg_rdata[31:0]`` out cfg_clk  2500 / 0    4000 / 0    10 fF             flip-flop
+=================== === ======== =========== =========== ================= ==========================================
+
+7.5 Resets
+----------
+
+The two resets are synchronous inputs with the budgets in the table below.
+
+=================== === ======== =========== =========== ================= ==========================================
+Port                Dir Clock    func (ps)   shift (ps)  Drive or load     At the boundary
+=================== === ======== =========== =========== ================= ==========================================
+``core_rst_n``      in  core_clk 400 / 0     4000 / 0    BUFx4_ASAP7_75t_R core reset register, and through logic the
+                                                                           next state of ``in_ready``,
+                                                                           ``load_ready``, ``out_valid`` and the load
+                                                                           write strobes
+``cfg_rst_n``       in  cfg_clk  2500 / 0    4000 / 0    BUFx4_ASAP7_75t_R register port reset register, and through
+                                                                           logic the next state of ``cfg_ack``
+=================== === ======== =========== =========== ================= ==========================================
+
+7.6 Scan
+--------
+
+The scan ports have the budgets in the table below. In ``func``, ``scan_en`` is
+held at 0 and ``scan_out`` has no meaning.
+
+=================== === ======== =========== =========== ================= ==========================================
+Port                Dir Clock    func (ps)   shift (ps)  Drive or load     At the boundary
+=================== === ======== =========== =========== ================= ==========================================
+``scan_en``         in  core_clk held at 0   4000 / 0    BUFx4_ASAP7_75t_R scan enable of every flip-flop and test
+                                                                           enable of every clock gate
+``scan_in[14:0]``   in  core_clk 400 / 0     4000 / 0    BUFx4_ASAP7_75t_R scan input of the first flip-flop of the
+                                                                           chain
+``scan_in[15]``     in  cfg_clk  2000 / 0    4000 / 0    BUFx4_ASAP7_75t_R scan input of the first flip-flop of the
+                                                                           chain
+``scan_out[14:0]``  out core_clk 400 / 0     4000 / 0    10 fF             last flip-flop of the chain
+``scan_out[15]``    out cfg_clk  2000 / 0    4000 / 0    10 fF             last flip-flop of the chain
+=================== === ======== =========== =========== ================= ==========================================
+
+7.7 Reference edge
+------------------
+
+Each delay is set against the clock edge at the block register nearest that
+clock's mean arrival, which the SDCs find with ``at_mean_arrival``. The
+budgets therefore count from the edge as it reaches the block's registers, not
+from the clock port. A maximum input delay of 450 ps gives the outside 450 ps
+from that edge to the port, and a maximum output delay of 400 ps leaves the
+outside 400 ps from the port to the next such edge. The minimum of 0 means that
+the block meets hold for an outside path of zero delay from the same edge.
+
+The top level must therefore clock the neighbour's registers together with the
+block's registers, not with the block's clock port. Its tree treats each clock
+port as a sink with the insertion delay of section 6, which the timing models
+carry as clock tree paths, and reaches the port that much earlier than the
+neighbour's registers. A tree balanced to the port itself would clock the
+block's registers about 296 ps (SS) after the neighbour's. That time would be
+lost from every output budget and added to the hold need of every input.
+
+8 Resets and table loads
+========================
+
+8.1 Resets
+----------
+
+Each reset is sampled on the rising edges of its clock, so the top level must
+assert and release it in that clock's domain within the budget of section 7.
+The minimum lengths and the effect of each reset alone are given in the table
+below (the interface document, section 5).
+
+============== ======== ====================== ==================================================
+Reset          Clock    Minimum length         Effect of this reset alone
+============== ======== ====================== ==================================================
+``core_rst_n`` core_clk 2 cycles (low at two   From the first edge that samples it low,
+                        successive edges)      ``in_ready`` and ``load_ready`` are low and a
+                                               candidate or load transfer on that edge is
+                                               dropped. A feature transfer on that edge
+                                               completes, then ``out_valid`` is low. Every
+                                               candidate, survivor and load word is discarded,
+                                               the coarse grid is cleared and STATUS.IDLE reads
+                                               1. The feature and fine tables, resolutions,
+                                               counters, STATUS.BRICK_ERROR and STATUS.LOAD_DROP
+                                               are kept, and the register port keeps working.
+``cfg_rst_n``  cfg_clk  2 cycles               The register port is reset at once, and about
+                                               three ``core_clk`` cycles later, through a
+                                               synchronizer, the register block, the core side of
+                                               the handshake and the candidate path. ``cfg_ack``
+                                               is low after the first edge that samples the reset
+                                               low, and no request is answered until the reset
+                                               ends. An access in progress is abandoned, and the
+                                               resolutions, STATUS bits and counters go to 0.
+                                               While the register block is in reset, ``in_ready``
+                                               and ``out_valid`` are low and every candidate and
+                                               survivor is discarded. The tables and the coarse
+                                               grid are kept, and the load port keeps working.
+============== ======== ====================== ==================================================
+
+When ``core_rst_n`` is first sampled high at edge B, ``in_ready`` and
+``load_ready`` rise after edge B+1, so the first transfer can take place on
+edge B+2. After ``cfg_rst_n`` is released, ``in_ready`` is high within 6
+``core_clk`` cycles if the core is not in reset itself, and a request raised on
+the first ``cfg_clk`` edge after the reset is served.
+
+The two resets may be asserted in any order and may overlap. At power-up both
+must be held for at least their minimum lengths with both clocks running.
+Before candidates are sent, the resolutions (RES0 to RES7) must be written,
+because a register port reset sets them to 0, and the feature, fine and coarse
+tables must be loaded, because a table word is unknown until it is written.
+Every core reset clears the coarse grid, so the coarse planes are loaded after
+the last core reset. Until then every lane is dropped.
+
+8.2 Table loads and resolution writes
+-------------------------------------
+
+Tables are loaded and resolutions written between frames, with the block
+drained. The candidate stream is stopped, STATUS.IDLE (bit 0 of STATUS, at
+0x04) is read until it is 1, and every expected sample has been taken from the
+feature stream before the first load or write. IDLE is 1 from the cycle after
+the last feature transfer or the last load write, whichever is later. It is
+also 1 while the core or the register block is in reset, so a reading taken
+during a reset does not mean that the block has drained (STATUS.CORE_RESET,
+bit 3, shows a core reset). Samples sent after the last load has been accepted
+see the new tables, and samples sent after ``cfg_ack`` of the last resolution
+write see the new resolutions. Loads and writes during traffic are legal, but
+a sample in flight may then see the old or the new value at each level (the
+interface document, section 7).
+
+9 Estimates
+===========
+
+The SRAM macro has a typical-only timing view, which sign-off uses at SS and FF
+alike with its delays derated by 10% instead of the cells' 5%. The figures that
+rest on that view, or on the SRAM's assumed power, are estimates. They are
+given in the table below (run record "Scan ports by their chains").
+
+================================ ================================= ========================================
+Figure                           Value                             Basis
+================================ ================================= ========================================
+Setup and hold at the SRAM pins  worst input hold +3.7 ps at FF,   typical-only view, derated 10%, with
+                                 30 of 740 input pins below 10 ps  its hold figure of 50 ps at every corner
+SRAM clock to output             218 ps, derated (the              typical-only view, derated 10%
+                                 specification, section 5.2)
+Power                            55.7 mW at TT on the sustained    SRAM at its typical Liberty power plus
+                                 workload, 43.3 mW of it SRAM      1.5 mW each. Activity comes from a
+                                                                   simulation without cell delays, which
+                                                                   leaves glitch power out.
+Static IR drop                   0.73% on VDD, 0.66% on VSS        the power above
+================================ ================================= ========================================
+
+No path of the port budgets or of the timing models passes through an SRAM,
+because every port is at least one register away from a macro. The worst
+setup path of that run (+34.2 ps at SS) lies between registers. Its worst
+hold path (+3.7 ps at FF) ends at an SRAM write data input, so the block's
+hold margin at FF rests on the macro's typical-only hold figure (the
+specification, section 10).

@@ -499,7 +499,10 @@ Instead, once the tree is built, the flip-flops within each 6 um column of a
 chain are put in order of falling clock arrival at SS. Chain membership,
 columns and ports stay as stitched, and only the step from one column to the
 next can still need hold buffers. On one placement this cut the tree stage's
-hold buffers from 8,309 to 4,368.
+hold buffers from 8,309 to 4,368, and the final layout holds 4,708 against
+8,902 before (run record "Scan ports by their chains"). Their 3,782 chains
+still end at 2,374 scan inputs, 1,575 functional inputs and 55 SRAM inputs,
+so the spread over the gates remains a weakness.
 
 7 Memories
 ==========
@@ -594,6 +597,38 @@ much as 46 ps faster than the global-route estimate. With the ports beside
 the chains those wires are a few um long and the margin is gone (run record
 "Scan ports by their chains").
 
+SRAM inputs are the closest hold endpoints at FF. The macro has a typical
+view only, whose hold figure of 50 ps serves every corner, and its cell
+delays are derated by 10%. The table below gives the worst slack over each
+macro's 74 signal inputs (address, chip enable, write enable and write data)
+on the final layout, in the functional mode; shift mode gives the same hold
+figures. The report stage lists every pin. The last column counts the inputs
+whose FF hold slack is below 10 ps, which a hold figure 10 ps larger than the
+view's would turn into violations (run record "Scan ports by their chains").
+
+================ =========== ========== ========== ==================== ==========
+Macro            Setup SS ps Hold SS ps Hold FF ps Worst FF pin         Below 10 ps
+================ =========== ========== ========== ==================== ==========
+OCC0             301.4       55.6       4.2        wd_in[2]             5
+OCC1             322.5       59.3       5.3        wd_in[55]            12
+FB0              246.8       76.9       10.3       addr_in[0]           0
+FB1              260.6       68.1       9.9        addr_in[0]           1
+FB2              193.6       102.1      30.8       addr_in[2]           0
+FB3              187.9       95.3       30.0       addr_in[2]           0
+FB4              362.5       48.4       3.7        wd_in[28]            5
+FB5              309.5       62.7       4.0        wd_in[31]            5
+FB6              261.0       68.1       7.5        wd_in[36]            1
+FB7              300.7       69.0       8.3        wd_in[36]            1
+================ =========== ========== ========== ==================== ==========
+
+A hold figure 10 ps larger would leave the worst input at -6.3 ps and 30 of
+the 740 inputs below zero, all at FF, while SS keeps at least 38 ps. The
+worst inputs are write data and addresses driven from the load and queue
+registers through two hold buffers and a shared inverter. Sign-off and every
+report pass on the view as it stands, so the design is not changed for this
+case. It is listed as a weakness, and a macro view with its own hold figures
+at SS and FF would settle it.
+
 11 Size
 =======
 
@@ -621,9 +656,11 @@ about 800, and GROUPS may not fall below the slot loop L = 5, so GROUPS = 5
 would come nearest 50,000 placed cells at about 57,000. The tree trials did
 not reduce the hold buffers, and three fewer groups would save about 2,400
 cells at the cost of the throughput margin on the sustained workload, so
-GROUPS stays at the planned 8 and is frozen with the RTL. The planned size
-of 50,000 is corrected to about 60,000 placed cells. The clean rebuild
-holds 60,603, of which 8,902 are hold buffers (run record "Clean rebuild to
-sign-off").
+GROUPS stays at the planned 8 and is frozen with the RTL. The clean rebuild
+held 60,603 placed cells, of which 8,902 were hold buffers (run record
+"Clean rebuild to sign-off"). With the scan chains ordered by clock arrival
+the final layout holds 56,065, of which 4,708 are hold buffers, 12% over the
+plan (run record "Scan ports by their chains"). The planned size of 50,000
+is corrected to about 56,000 placed cells.
 The plan's split by unit is close except for the interpolator, whose seven
 stages hold about 500 more flip-flops than the plan's four.

@@ -19,6 +19,7 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 003 First complete sign-off run         sign-off  +55.3  0      -174.1  0        0       8,531         27 of 29 checks pass
 004 Shift-mode hold ECO, stopped        ECO route n/a    n/a    -43.4   0        584,480 n/a           stopped, not converging
 005 Clock tree trials                   CTS       +22.8  0      +8.2    n/a      n/a     8,522         gate delay rejected
-006 First clean make signoff           sign-off  +22.7  0      +3.7    0        0       8,618         slew at FF, 7 pins over
-007 Clean rebuild to sign-off          sign-off  +16.6  0      +3.5    0        0       8,618         SIGNOFF PASS
+006 First clean make signoff            sign-off  +22.7  0      +3.7    0        0       8,618         slew at FF, 7 pins over
+007 Clean rebuild to sign-off           sign-off  +16.6  0      +3.5    0        0       8,618         SIGNOFF PASS
+008 Scan ports by their chains          sign-off  +34.2  0      +3.7    0        0       8,255         56,065 cells, record renewed
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

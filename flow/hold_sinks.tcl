@@ -1,0 +1,52 @@
+# ============================================================================
+# hold_sinks.tcl: what the hold buffer chains of the final layout feed
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+
+read_db $build/7_eco.odb
+set block [ord::get_db_block]
+
+# A chain starts at a hold buffer whose driver is no hold buffer.
+set buffers 0
+set chains  0
+set loads   {scan_input 0 sram_input 0 other_input 0}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    incr buffers
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+        continue
+    }
+    incr chains
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match hold* [$load getName]]} {
+                lappend queue $load
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                dict incr loads scan_input
+            } elseif {[[$load getMaster] isBlock]} {
+                dict incr loads sram_input
+            } else {
+                dict incr loads other_input
+            }
+        }
+    }
+}
+
+set channel [open $build/hold_sinks.txt w]
+puts $channel [format "%-16s %8d" hold_buffers $buffers]
+puts $channel [format "%-16s %8d" chains $chains]
+dict for {kind count} $loads {
+    puts $channel [format "%-16s %8d" $kind $count]
+}
+close $channel
+puts [exec cat $build/hold_sinks.txt]

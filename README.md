@@ -10,37 +10,56 @@ levels of a hash-encoded feature grid and emits 16 BF16 features. The block
 
 ## Status
 
-The block is **signed off**: `make signoff`, run from an empty build, gave
-SIGNOFF PASS and every one of the project's own checks passed (run record
-"Clean rebuild to sign-off" in runs/). The layout was built by the stages of
-commit `acd4ed8`; the stages before the ECO were built at `e338366`, whose
-inputs to them are the same. Figures that rest on the SRAM's typical-only
-timing view or its assumed 1.5 mW are estimates. The lock check was not
-applicable in the folder of that run; `signoff lock` in the project's
-checkout passes.
+Release 1.0. The block is **signed off**: `make signoff`, run from an empty
+build, gave SIGNOFF PASS and every one of the project's own checks passed,
+and `signoff run --release` passed on that build (run record "Release 1.0"
+in runs/). The figures below come from the flow of commit `6202217`, built in
+run record "Scan ports by their chains"; no input of the flow has changed
+since. Figures that rest on the SRAM's typical-only timing view or its
+assumed power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, core_clk | 1.0 GHz | 1.0 GHz | sign-off, period_ns |
-| Setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +16.6 ps (func) | sign-off, slack |
-| Hold at SS and FF, both modes | >= 0 | +3.5 ps (FF, both modes); +13.9 ps at SS | sign-off, slack |
+| Setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +34.2 ps (func) | sign-off, slack |
+| Hold at SS and FF, both modes | >= 0 | +3.7 ps at FF (an SRAM input, estimate); +20.3 ps at SS | sign-off, slack |
 | Peak throughput | <= 8 cycles/sample | 8.00 | bench test=peak |
 | Sustained workload | <= 11 cycles/sample | 9.05 | bench test=workload |
-| Utilization | 48% at the frozen outline | 47.5% | sign-off, placement; flow/check_floorplan.tcl |
+| Utilization | 48% at the frozen outline | 46.4% | sign-off, placement; flow/check_floorplan.tcl |
+| Outline | die 187.92 x 185.76 um | 34,908.0 um2 | sign-off, goals |
 | Aspect | <= 1.25:1 | 1.012:1 | flow/check_floorplan.tcl |
-| SLVT share | <= 35% of cells | 17.1% | flow/check_vt.tcl |
+| SLVT share | <= 35% of cells | 18.4% | flow/check_vt.tcl |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
-| Static IR drop | <= 2% per rail | 0.77% (estimate) | sign-off, ir |
+| Static IR drop | <= 2% per rail | 0.73% VDD, 0.66% VSS (estimate) | sign-off, ir |
 | Gather round trip | <= 5 cycles | 3 | tests/latency/run.sh |
 | Merge | 1 cycle | 1 | tests/latency/run.sh |
 | DRC, LVS | clean | 0 markers beyond stock rules; LVS clean | sign-off, drc and lvs |
-| Placed cells | about 50,000 (plan) | 60,603, of which 8,902 hold buffers | sign-off, placement |
+| Placed cells | about 50,000 (plan) | 56,065, of which 4,708 hold buffers | sign-off, placement |
+
+Power on the sustained workload at TT is 55.7 mW, an estimate because 43.3
+mW of it is the ten SRAMs, counted at their typical Liberty power plus the
+specification's 1.5 mW each. The table below splits it as sign-off reports
+it.
+
+| Part | mW |
+|---|---|
+| SRAM macros | 43.28 |
+| Combinational | 5.24 |
+| Sequential | 4.00 |
+| Clock | 3.18 |
+| Total (internal 34.36, switching 4.90, leakage 1.45) | 55.70 |
+
+The clock trees reach the registers at a mean of 295.7 ps (`core_clk`) and
+317.4 ps (`cfg_clk`) at SS, and 171.9 and 178.2 ps at FF. The `core_clk`
+registers spread over 88 ps at SS, and the worst clock-pin slew is 43.9 ps at
+TT. Hold repair placed 4,708 buffers, against 8,902 before the scan chains
+were ordered by clock arrival.
 
 The RTL is frozen as of commit `f6e16e8`. The outline was fixed at the
 freeze from the final area of the first sign-off run (15,731.5 um2): core
 183.60 x 181.44 um, die 187.92 x 185.76 um (34,908.0 um2), aspect 1.012:1
-(specification, section 8). The design has one level, so sign-off's timing
-is already flat timing.
+(specification, section 8), and the locked limits hold it as a goal. The
+design has one level, so sign-off's timing is already flat timing.
 
 ## Closed and open
 
@@ -51,12 +70,22 @@ Closed:
 - RTL of every unit at full size, GROUPS = 8 (rtl/), frozen.
 - Self-checking bench; coverage 100% of lines and branches; all 50 drawn
   mutants caught; both in CI.
+- Nine faults special to this design, each planted by sign-off in a copy of
+  the project and caught: the kit's OR write in the SRAM model, a hash issue
+  into full bank queues, resolutions lost across a core reset, an
+  unsynchronized register request, an added gather return stage, an unreset
+  output flag, crossed scan chains, a mirrored feature bank and an SLVT share
+  over 35% (verification, section 4).
 - Flow from RTL to GDS at 1.0 GHz, one script per stage under make:
-  synthesis, floorplan, power grid, scan swap and stitching (16 chains),
-  placement, clock trees with the `cfg_clk` tree delayed to `core_clk`'s
+  synthesis, floorplan, power grid, scan swap and stitching (16 chains, each
+  port beside its chain's end), placement, clock trees with the `cfg_clk`
+  tree delayed to `core_clk`'s arrival and the chains ordered by clock
   arrival, routing with no overflow and no router violation, fill, an ECO
-  stage of threshold swaps on the routed database, GDS, and hand-off views
-  (`make views`).
+  stage of threshold swaps on the routed database, GDS, reports of every
+  SRAM pin and scan input, and the hand-off views.
+- Hand-off views (GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC of both
+  modes), built by `make signoff` and `make views`, never committed, and the
+  integration notes.
 - The project's own checks, each seen failing on a bad input, run by
   `make signoff` after the command: floorplan and scan targets (utilization,
   aspect, keep-outs, pin sides, macro orientation, chains, layers), SLVT
@@ -65,18 +94,25 @@ Closed:
   clock-pin slew script is needed.
 
 Open, and known weaknesses (signoff/pending is empty):
-- Margins are thin: +16.6 ps of setup at SS and +3.5 ps of hold at FF. The
-  flow adds its own margins (specification, section 10), and the ECO stage
-  mends the last few ps by threshold swaps on the routed database,
-  including two SRAM clock buffers made faster.
-- About 8,900 hold buffers. In the tree trial (run record "Clock tree
-  trials") two thirds of the hold-buffer chains ended at scan inputs, between
-  flip-flops of different clock gates. Ordering each chain by clock gate
-  after the tree is built would remove most of them; it is not done.
-- The cell count is 21% above the planned 50,000 (specification, section 11).
-- Every figure through an SRAM rests on the macro's typical-only view and
-  its assumed power, so timing at the SRAM pins, power and IR drop are
-  estimates.
+- Hold at FF is +3.7 ps, at an SRAM write data input, and rests on the
+  macro's typical-only hold figure of 50 ps. A hold figure 10 ps larger would
+  leave 30 of the 740 SRAM inputs below zero, the worst at -6.3 ps
+  (specification, section 10). The ECO stage mends the last few ps by
+  threshold swaps, one SRAM clock buffer among them.
+- The `core_clk` registers' arrivals spread over 88 ps at SS across the 94
+  clock gates. Ordering the chains by arrival removed about half of the hold
+  buffers, and 4,708 remain. Their 3,782 chains end at 2,374 scan inputs,
+  1,575 functional inputs and 55 SRAM inputs (counted on the final
+  database); why so many scan inputs still need buffers within a column of
+  falling arrival was not analysed.
+- The cell count is 56,065 against the planned 50,000, 12% over
+  (specification, section 11).
+- Every figure through an SRAM rests on the macro's typical-only view and its
+  assumed power, so timing at the SRAM pins, power and IR drop are estimates.
+  Sign-off adds the 1.5 mW of each SRAM to its Liberty power, which counts
+  more than the 1.5 mW of the IR-drop target.
+- The DRC deck runs on 73 of the die's 361 windows, as sign-off draws them,
+  also at a release; the kit has no antenna rules.
 - Detailed routing needs about 26 GB and 55 minutes at 8 threads, so
   `make signoff` runs outside CI.
 
@@ -91,8 +127,9 @@ the flow through placement, the floorplan, Vt and scan-shift checks, and
 |---|---|
 | `make place` | synthesis to placement, databases in build/flow/ |
 | `make final` | clock trees, routing, ECO and GDS (about 65 minutes from an empty build) |
-| `make signoff` | the whole flow, `signoff run signoff/hge.toml`, then the own checks on the final layout (about 90 minutes) |
+| `make signoff` | the whole flow and the hand-off views, `signoff run signoff/hge.toml`, then the own checks on the final layout (about 95 minutes) |
 | `make views` | GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC in build/views/ |
+| `signoff run signoff/hge.toml --release` | the release bars on a finished build, the planted faults included |
 | `make bench-one TEST=workload` | one bench run in Verilator |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 | `python3 model/test_model.py` | the model's own checks |
