@@ -47,7 +47,10 @@ it.
 | Combinational | 5.24 |
 | Sequential | 4.00 |
 | Clock | 3.18 |
-| Total (internal 34.36, switching 4.90, leakage 1.45) | 55.70 |
+| Total | 55.70 |
+
+Of the total, 34.36 mW is internal, 4.90 mW switching and 1.45 mW leakage
+power from the Liberty views, and 15.0 mW the 1.5 mW added for each SRAM.
 
 The clock trees reach the registers at a mean of 295.7 ps (`core_clk`) and
 317.4 ps (`cfg_clk`) at SS, and 171.9 and 178.2 ps at FF. The `core_clk`
@@ -71,7 +74,7 @@ Closed:
 - Self-checking bench; coverage 100% of lines and branches; all 50 drawn
   mutants caught; both in CI.
 - Nine faults special to this design, each planted by sign-off in a copy of
-  the project and caught: the kit's OR write in the SRAM model, a hash issue
+  the project and caught: an SRAM model that ORs a write into the old word, a hash issue
   into full bank queues, resolutions lost across a core reset, an
   unsynchronized register request, an added gather return stage, an unreset
   output flag, crossed scan chains, a mirrored feature bank and an SLVT share
