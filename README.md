@@ -74,11 +74,11 @@ Closed:
 - Self-checking bench; coverage 100% of lines and branches; all 50 drawn
   mutants caught; both in CI.
 - Nine faults special to this design, each planted by sign-off in a copy of
-  the project and caught: an SRAM model that ORs a write into the old word, a hash issue
-  into full bank queues, resolutions lost across a core reset, an
-  unsynchronized register request, an added gather return stage, an unreset
-  output flag, crossed scan chains, a mirrored feature bank and an SLVT share
-  over 35% (verification, section 4).
+  the project and caught: an SRAM model that ORs a write into the old word,
+  a hash issue into full bank queues, resolutions lost across a core reset,
+  an unsynchronized register request, an added gather return stage, an
+  unreset output flag, crossed scan chains, a mirrored feature bank and an
+  SLVT share over 35% (verification, section 4).
 - Flow from RTL to GDS at 1.0 GHz, one script per stage under make:
   synthesis, floorplan, power grid, scan swap and stitching (16 chains, each
   port beside its chain's end), placement, clock trees with the `cfg_clk`
