@@ -662,5 +662,28 @@ held 60,603 placed cells, of which 8,902 were hold buffers (run record
 the final layout holds 56,065, of which 4,708 are hold buffers, 12% over the
 plan (run record "Scan ports by their chains"). The planned size of 50,000
 is corrected to about 56,000 placed cells.
+
 The plan's split by unit is close except for the interpolator, whose seven
 stages hold about 500 more flip-flops than the plan's four.
+
+12 Known weaknesses
+===================
+
+The final layout meets every target, with the weaknesses in the table below
+(run record "Scan ports by their chains" unless stated).
+
+=========================== ================================================= ============
+Weakness                    Figure                                            Section
+=========================== ================================================= ============
+Register arrival spread     88 ps at SS over the 94 clock gates, and 4,708    6
+                            hold buffers, whose chains still end at 2,374
+                            scan inputs
+Cell count                  56,065 placed cells against the planned 50,000    11
+SRAM view                   typical only, so SRAM timing, power (43.3 of      7, 10
+                            55.7 mW) and IR drop (0.73%) are estimates; FF
+                            hold at an SRAM input is +3.7 ps, and a hold
+                            figure 10 ps larger would leave 30 inputs below
+                            zero
+DRC coverage                sign-off's deck runs on 73 of the die's 361
+                            windows of 10 um, at a release too
+=========================== ================================================= ============
