@@ -22,4 +22,5 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 006 First clean make signoff            sign-off  +22.7  0      +3.7    0        0       8,618         slew at FF, 7 pins over
 007 Clean rebuild to sign-off           sign-off  +16.6  0      +3.5    0        0       8,618         SIGNOFF PASS
 008 Scan ports by their chains          sign-off  +34.2  0      +3.7    0        0       8,255         56,065 cells, record renewed
+009 Release 1.0                         release   +34.2  0      +3.7    0        0       8,255         SIGNOFF PASS, 9 faults caught
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

@@ -10,12 +10,13 @@ levels of a hash-encoded feature grid and emits 16 BF16 features. The block
 
 ## Status
 
-Release 1.0. The block is **signed off**: `make signoff`, run from an empty
-build, gave SIGNOFF PASS and every one of the project's own checks passed,
-and `signoff run --release` passed on that build (run record "Release 1.0"
-in runs/). The figures below come from the flow of commit `6202217`, built in
-run record "Scan ports by their chains"; no input of the flow has changed
-since. Figures that rest on the SRAM's typical-only timing view or its
+Release 1.0 is commit `c0c55d5`. The block is **signed off**: `make
+signoff`, run from a clean checkout of that commit with an empty build,
+gave SIGNOFF PASS with the lock, the outline goal and the record, every one
+of the project's own checks passed, and `signoff run --release` passed on
+that build with all nine planted faults caught (run record "Release 1.0" in
+runs/). The figures below come from that run. Later commits change only
+documents. Figures that rest on the SRAM's typical-only timing view or its
 assumed power are estimates.
 
 | Target | Limit | Measured | Source |
