@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco final report views hold-sinks clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final report views hold-sinks scan-hold clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -156,6 +156,10 @@ views: final report
 # Loads of the hold buffer chains on the final layout
 hold-sinks: final
 	$(OPENROAD) -log $(FLOW_BUILD)/hold_sinks.log flow/hold_sinks.tcl
+
+# Clock arrivals at the scan inputs that still need hold buffers
+scan-hold: final
+	$(OPENROAD) -log $(FLOW_BUILD)/scan_hold.log flow/scan_hold.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -501,8 +501,14 @@ columns and ports stay as stitched, and only the step from one column to the
 next can still need hold buffers. On one placement this cut the tree stage's
 hold buffers from 8,309 to 4,368, and the final layout holds 4,708 against
 8,902 before (run record "Scan ports by their chains"). Their 3,782 chains
-still end at 2,374 scan inputs, 1,575 functional inputs and 55 SRAM inputs,
-so the spread over the gates remains a weakness.
+still end at 2,374 scan inputs, 1,575 functional inputs and 55 SRAM inputs.
+Of the 2,358 chains from a flip-flop to a scan input, 1,109 are launched no
+earlier than they are captured at FF, the rest up to 39.9 ps earlier, with
+a median of -0.1 ps (run record "Release 1.0"). A direct scan connection at
+FF has only the clock-to-output of about 35 ps against the SI hold time, the
+8 ps uncertainty, the reconvergence on the clock branches and the flow's
+10 ps repair margin, so neighbours of nearly equal arrival still need a
+buffer, and the spread over the gates remains a weakness.
 
 7 Memories
 ==========

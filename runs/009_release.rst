@@ -118,6 +118,33 @@ bank FB4 (specification, section 10)::
     library hold time                                    50.0
     slack (MET)                                                  3.7
 
+Hold buffers at scan inputs
+===========================
+
+``make hold-sinks`` and ``make scan-hold`` on this build count what the
+4,708 hold buffers feed and compare the clock arrivals at FF of the two
+flip-flops of each scan connection behind them::
+
+    chains                       3782
+    scan_input                   2374
+    other_input                  1575
+    sram_input                     55
+    scan_input_chains            2358
+    launch_not_earlier_at_ff     1109
+    launch_minus_capture_median  -0.1
+    launch_minus_capture_min    -39.9
+    launch_minus_capture_max     18.0
+
+Half of these connections are launched no earlier than they are captured,
+yet need a buffer. A direct scan connection without one, in the report of
+``interp.tail_data[6]_reg/SI`` at FF, has 34.9 ps of clock-to-output and
+1.6 ps of wire against 8.0 ps of uncertainty and 5.9 ps of hold time, less
+7.3 ps of reconvergence, and meets hold by 4.8 ps, under the flow's repair
+margin of 10 ps. The other half are launched up to 39.9 ps earlier, since
+the order was taken from the SS arrivals and the steps between columns are
+not ordered. Neither ordering by the FF arrival nor a smaller repair margin
+at scan inputs was tried.
+
 The layout picture (hge_final.png) and the congestion map of the first
 global route (hge_congestion.png) are those of run 008, which this run
 repeated.

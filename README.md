@@ -106,9 +106,15 @@ Open, and known weaknesses (signoff/pending is empty):
 - The `core_clk` registers' arrivals spread over 88 ps at SS across the 94
   clock gates. Ordering the chains by arrival removed about half of the hold
   buffers, and 4,708 remain. Their 3,782 chains end at 2,374 scan inputs,
-  1,575 functional inputs and 55 SRAM inputs (counted on the final
-  database); why so many scan inputs still need buffers within a column of
-  falling arrival was not analysed.
+  1,575 functional inputs and 55 SRAM inputs (`make hold-sinks`). Of the
+  2,358 chains from a flip-flop to a scan input, 1,109 are launched no
+  earlier than they are captured at FF and the rest up to 39.9 ps earlier,
+  with a median of -0.1 ps (`make scan-hold`). A direct scan connection at
+  FF has only the flip-flop's clock-to-output of about 35 ps against the SI
+  hold time, 8 ps of uncertainty, the reconvergence on the clock branches
+  and the flow's 10 ps repair margin, so flip-flops of nearly equal arrival
+  still need a buffer. Ordering by the FF arrival, or a smaller repair
+  margin on scan inputs, is not tried.
 - The cell count is 56,065 against the planned 50,000, 12% over
   (specification, section 11).
 - Every figure through an SRAM rests on the macro's typical-only view and its
@@ -133,6 +139,7 @@ the flow through placement, the floorplan, Vt and scan-shift checks, and
 | `make final` | clock trees, routing, ECO and GDS (about 65 minutes from an empty build) |
 | `make signoff` | the whole flow and the hand-off views, `signoff run signoff/hge.toml`, then the own checks on the final layout (about 95 minutes) |
 | `make views` | GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC in build/views/ |
+| `make hold-sinks`, `make scan-hold` | what the hold buffers of the final layout feed, and the clock arrivals at the scan inputs behind them |
 | `signoff run signoff/hge.toml --release` | the release bars on a finished build, the planted faults included |
 | `make bench-one TEST=workload` | one bench run in Verilator |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
