@@ -16,7 +16,8 @@ gave SIGNOFF PASS with the lock, the outline goal and the record, every one
 of the project's own checks passed, and `signoff run --release` passed on
 that build with all nine planted faults caught (run record "Release 1.0" in
 runs/). The figures below come from that run. Later commits change
-documents and add the analysis target `make scan-hold`, which no stage reads. Figures that rest on the SRAM's typical-only timing view or its
+documents and add the analysis target `make scan-hold`, which no stage
+reads. Figures that rest on the SRAM's typical-only timing view or its
 assumed power are estimates.
 
 | Target | Limit | Measured | Source |
