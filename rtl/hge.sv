@@ -76,6 +76,7 @@ module hge #(
     logic        acknowledge;
     logic [31:0] acknowledge_data;
     logic [95:0] resolution;
+    logic        cull_bypass;
 
     hge_cfg_port cfg_port (
         .clock        (cfg_clk),
@@ -143,6 +144,7 @@ module hge #(
         .reset           (flush),
         .grid_reset      (core_reset),
         .stop            (stop),
+        .bypass          (cull_bypass),
         .scan_en         (scan_en),
         .in_valid        (in_valid),
         .in_ready        (in_ready),
@@ -299,6 +301,7 @@ module hge #(
         .acknowledge     (acknowledge),
         .read_data       (acknowledge_data),
         .resolution      (resolution),
+        .cull_bypass     (cull_bypass),
         .core_reset      (core_reset),
         .busy            (busy),
         .survivor_valid  (survivor_valid),

@@ -7,6 +7,7 @@ module hge_cull (
     input  logic         reset,
     input  logic         grid_reset,
     input  logic         stop,
+    input  logic         bypass,
     input  logic         scan_en,
     input  logic         in_valid,
     output logic         in_ready,
@@ -221,6 +222,7 @@ module hge_cull (
     logic [3:0][61:0] c1_lane;
     logic [3:0]       c1_present;
     logic [3:0]       c1_candidate;
+    logic             c1_bypass;
 
     hge_clock_gate c1_gate (
         .clock       (clock),
@@ -232,7 +234,8 @@ module hge_cull (
     always_ff @(posedge c1_clock) begin
         c1_lane <= c0_lane;
         c1_present <= c0_present;
-        c1_candidate <= c0_present & coarse_bit;
+        c1_candidate <= c0_present & (coarse_bit | {4{bypass}});
+        c1_bypass <= bypass;
     end
 
     // ------------------------------------------------------------------------
@@ -288,6 +291,7 @@ module hge_cull (
     logic [3:0]       c2_parity;
     logic [1:0]       c2_read;
     logic [1:0][7:0]  c2_address;
+    logic             c2_bypass;
 
     hge_clock_gate c2_gate (
         .clock       (clock),
@@ -305,6 +309,7 @@ module hge_cull (
         c2_count <= popcount(c1_candidate);
         c2_read <= fine_read;
         c2_address <= fine_address;
+        c2_bypass <= c1_bypass;
     end
 
     // ------------------------------------------------------------------------
@@ -351,6 +356,7 @@ module hge_cull (
     logic [3:0]       read_candidate;
     logic [3:0]       read_same;
     logic [3:0]       read_parity;
+    logic             read_bypass;
 
     hge_clock_gate read_gate (
         .clock       (clock),
@@ -366,6 +372,7 @@ module hge_cull (
         read_same <= c2_same;
         read_parity <= c2_parity;
         read_count <= c2_count;
+        read_bypass <= c2_bypass;
     end
 
     // ------------------------------------------------------------------------
@@ -382,7 +389,7 @@ module hge_cull (
         assign word = bank_data[read_parity[i]];
         assign fine_bit[i] = word[cell_of(read_lane[i])];
         assign kept_by_rule[i] = read_candidate[i] & ~read_same[i];
-        assign keep[i] = kept_by_rule[i] | (read_candidate[i] & fine_bit[i]);
+        assign keep[i] = kept_by_rule[i] | (read_candidate[i] & (fine_bit[i] | read_bypass));
     end
 
     logic c3_clock;

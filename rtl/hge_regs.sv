@@ -13,6 +13,7 @@ module hge_regs (
     output logic        acknowledge,
     output logic [31:0] read_data,
     output logic [95:0] resolution,
+    output logic        cull_bypass,
     input  logic        core_reset,
     input  logic        busy,
     input  logic        survivor_valid,
@@ -185,6 +186,22 @@ module hge_regs (
     end
 
     // ------------------------------------------------------------------------
+    // CONTROL
+    // ------------------------------------------------------------------------
+
+    logic control_write;
+
+    assign control_write = write_access & (address == 8'h44);
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            cull_bypass <= 1'b0;
+        end else if (control_write) begin
+            cull_bypass <= write_data[0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Read
     // ------------------------------------------------------------------------
 
@@ -208,6 +225,7 @@ module hge_regs (
             8'h34:   register_value = {20'd0, level_resolution[5]};
             8'h38:   register_value = {20'd0, level_resolution[6]};
             8'h3C:   register_value = {20'd0, level_resolution[7]};
+            8'h44:   register_value = {31'd0, cull_bypass};
             default: register_value = '0;
         endcase
     end
