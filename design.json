@@ -26,7 +26,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,30 +21,39 @@ checks the port protocols, the registers and the throughput figures.
 ============
 
 The bench has the runs in the table below. Together they take under 40 s in
-Verilator.
+Verilator. The last run reads its case from its own folder and is given to
+sign-off as an extra bench run, since the design description holds twelve
+runs at most.
 
-=================== ===================================================================
-Run                 Content
-=================== ===================================================================
-test=workload       sustained workload (specification, section 5.1); input valid every
-                    cycle, output always ready; prints ``FIGURE cycles_per_sample``
-test=peak           nothing culled, input valid every cycle, output always ready;
-                    prints ``FIGURE peak_cycles_per_sample`` over the steady state
-test=random         random traffic, partial batches, random input gaps, output
-                    back-pressure
-test=levels         R = 0, 1, 9, 10 and 4095, and every bank select q of the base corner
-test=numeric        NaN, subnormal, largest, negative and cancelling features
-test=loads          bursts of feature loads during traffic, reloads that clear bits,
-                    loads to unmapped addresses
-test=brick          batches that break the two-brick rule
-test=registers      every register, W1C, counters, IDLE
-test=reset_core     core reset alone in mid-traffic, in each cycle of a register
-                    transfer, and a transfer in the first cycle after it
-test=reset_cfg      register port reset alone in mid-traffic, in each cycle of a
-                    register transfer, and an access in the first cycle after it
-test=reset_both     both resets at their minimum lengths, together and overlapped,
-                    from a random start state
-=================== ===================================================================
+=================================== ===================================================================
+Run                                 Content
+=================================== ===================================================================
+test=workload                       sustained workload (specification, section 5.1); input valid every
+                                    cycle, output always ready; prints ``FIGURE cycles_per_sample``
+test=peak                           nothing culled, input valid every cycle, output always ready;
+                                    prints ``FIGURE peak_cycles_per_sample`` over the steady state
+test=random                         random traffic, partial batches, random input gaps, output
+                                    back-pressure
+test=levels                         R = 0, 1, 9, 10 and 4095, and every bank select q of the base corner
+test=numeric                        NaN, subnormal, largest, negative and cancelling features
+test=loads                          bursts of feature loads during traffic, reloads that clear bits,
+                                    loads to unmapped addresses
+test=brick                          batches that break the two-brick rule
+test=registers                      every register, W1C, counters, IDLE
+test=reset_core                     core reset alone in mid-traffic, in each cycle of a register
+                                    transfer, and a transfer in the first cycle after it
+test=reset_cfg                      register port reset alone in mid-traffic, in each cycle of a
+                                    register transfer, and an access in the first cycle after it
+test=reset_both                     both resets at their minimum lengths, together and overlapped,
+                                    from a random start state
+test=control                        every present lane kept while CONTROL.CULL_BYPASS is 1, with brick
+                                    errors and counters as for any candidate, the same batches culled
+                                    by the grid once it is 0, writes while the survivor queue is full
+                                    and batches wait in the cull, and the value kept through a core
+                                    reset and cleared by a register port reset
+test=peak +cases=tests/cases/bypass as test=peak, with CULL_BYPASS = 1 and 100 full batches of
+                                    workload rays that the grid would mostly cull
+=================================== ===================================================================
 
 3 Case files
 ============

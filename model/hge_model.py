@@ -13,6 +13,7 @@ REG_SAMPLES = 0x10
 REG_BRICK_ERRORS = 0x14
 REG_LOAD_DROPS = 0x18
 REG_RES = tuple(0x20 + 4 * level for level in range(8))
+REG_CONTROL = 0x44
 
 ID_VALUE = 0x48474531
 
@@ -20,6 +21,8 @@ STATUS_IDLE = 0x1
 STATUS_BRICK_ERROR = 0x2
 STATUS_LOAD_DROP = 0x4
 STATUS_CORE_RESET = 0x8
+
+CONTROL_CULL_BYPASS = 0x1
 
 # Load map
 FEATURE_BASE = 0x000
@@ -298,6 +301,7 @@ class RegisterFile:
 
     def reset(self):
         self.resolution = [0] * 8
+        self.cull_bypass = False
         self.candidates = 0
         self.survivors = 0
         self.samples = 0
@@ -332,6 +336,8 @@ class RegisterFile:
             return counters[address] & MASK32
         if address in REG_RES:
             return self.resolution[REG_RES.index(address)]
+        if address == REG_CONTROL:
+            return CONTROL_CULL_BYPASS if self.cull_bypass else 0
         return 0
 
     def write(self, address, value):
@@ -342,6 +348,8 @@ class RegisterFile:
                 self.load_drop = False
         elif address in REG_RES:
             self.resolution[REG_RES.index(address)] = value & 0xFFF
+        elif address == REG_CONTROL:
+            self.cull_bypass = bool(value & CONTROL_CULL_BYPASS)
 
     def count(self, candidates=0, survivors=0, samples=0, brick_errors=0, load_drops=0):
         self.candidates = (self.candidates + candidates) & MASK32
@@ -370,7 +378,7 @@ class CullResult:
         self.fine_culled = []
 
 
-def cull(tables, lanes):
+def cull(tables, lanes, bypass=False):
     result = CullResult()
     bricks = {}
     for index, lane in enumerate(lanes):
@@ -379,7 +387,7 @@ def cull(tables, lanes):
         result.present.append(index)
         brick = brick_of(lane["x"], lane["y"], lane["z"])
         bricks[index] = brick
-        if tables.coarse_bit(brick):
+        if bypass or tables.coarse_bit(brick):
             result.candidates.append(index)
         else:
             result.coarse_culled.append(index)
@@ -388,13 +396,20 @@ def cull(tables, lanes):
     reference = {}
     for index in result.candidates:
         reference.setdefault(brick_parity(bricks[index]), index)
-    words = {parity: tables.fine_word(bricks[index]) for parity, index in reference.items()}
+
+    # The bypass keeps every candidate, so its fine words are not needed.
+    words = {}
+    if not bypass:
+        words = {parity: tables.fine_word(bricks[index]) for parity, index in reference.items()}
 
     for index in result.candidates:
         brick = bricks[index]
         parity = brick_parity(brick)
         if brick != bricks[reference[parity]]:
             result.errors.append(index)
+            result.survivors.append(index)
+            continue
+        if bypass:
             result.survivors.append(index)
             continue
         lane = lanes[index]
@@ -465,7 +480,7 @@ class Block:
     def batch(self, data):
         """Cull one batch; return (cull result, [(tag, features)]) in output order."""
         lanes = unpack_batch(data)
-        result = cull(self.tables, lanes)
+        result = cull(self.tables, lanes, self.registers.cull_bypass)
         samples = []
         for index in result.survivors:
             lane = lanes[index]

@@ -245,8 +245,9 @@ def table_word(tables, address):
 
 class Case:
 
-    def __init__(self, name, seed, broken_batches=False):
+    def __init__(self, name, seed, broken_batches=False, folder=""):
         self.name = name
+        self.folder = folder
         self.broken_batches = broken_batches
         self.random = random.Random(seed)
         self.block = hge.Block()
@@ -258,6 +259,7 @@ class Case:
         self.mark_number = 0
         self.drained = True
         self.in_flight = False
+        self.bypass_sensitive = False
         self.needs_section = False
         self.traffic_exact = True
         self.events_exact = True
@@ -303,6 +305,10 @@ class Case:
         resolutions = list(self.block.registers.resolution)
         result, samples = self.block.batch(data)
         lanes = hge.unpack_batch(data)
+        other = hge.cull(self.block.tables, lanes, not self.block.registers.cull_bypass)
+        if other.survivors != result.survivors or other.errors != result.errors:
+            self.bypass_sensitive = True
+            self.stats["bypass sensitive batches"] += 1
         for index, (tag, features) in zip(result.survivors, samples):
             self.expected.append((KIND_SAMPLE << 280) | (tag << 256) | features)
             lane = lanes[index]
@@ -339,6 +345,9 @@ class Case:
         self.record(OP_WRITE, address, value & MASK32)
         if address in hge.REG_RES and self.in_flight:
             assert value & 0xFFF == self.block.read(address), "resolution changes while samples are in flight"
+        if address == hge.REG_CONTROL and self.bypass_sensitive:
+            assert value & hge.CONTROL_CULL_BYPASS == self.block.read(address), \
+                "CULL_BYPASS changes while a batch that it decides is in flight"
         self.block.write(address, value & MASK32)
         self.pipeline.gap(queue_model.REGISTER_ACCESS)
 
@@ -375,6 +384,7 @@ class Case:
         self.pipeline.gap(queue_model.REGISTER_ACCESS)
         self.drained = True
         self.in_flight = False
+        self.bypass_sensitive = False
 
     def idle(self, cycles):
         self.record(OP_IDLE, cycles)
@@ -397,6 +407,7 @@ class Case:
             self.traffic_exact = False
         self.drained = True
         self.in_flight = False
+        self.bypass_sensitive = False
         self.stats["core resets"] += 1
         self.section()
 
@@ -410,6 +421,7 @@ class Case:
         self.resolutions_exact = True
         self.drained = True
         self.in_flight = False
+        self.bypass_sensitive = False
         self.stats["cfg resets"] += 1
         self.section()
 
@@ -460,18 +472,19 @@ class Case:
                         self.stats["negative results"] += 1
 
     def write_files(self):
-        os.makedirs(CASE_DIRECTORY, exist_ok=True)
-        with open(os.path.join(CASE_DIRECTORY, self.name + ".stim"), "w") as stream:
+        directory = os.path.join(CASE_DIRECTORY, self.folder)
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, self.name + ".stim"), "w") as stream:
             for record in self.stimulus:
                 stream.write("%080x\n" % record)
             stream.write("0" * 80 + "\n")
-        with open(os.path.join(CASE_DIRECTORY, self.name + ".exp"), "w") as stream:
+        with open(os.path.join(directory, self.name + ".exp"), "w") as stream:
             for record in self.expected:
                 stream.write("%072x\n" % record)
             stream.write("0" * 72 + "\n")
 
     def summary(self):
-        return (self.name, len(self.stimulus), self.stats["loads"], self.stats["batches"],
+        return (os.path.join(self.folder, self.name), len(self.stimulus), self.stats["loads"], self.stats["batches"],
                 self.stats["samples"], self.pipeline.cycle)
 
 
@@ -582,11 +595,11 @@ def workload_ray(generator, cell_state):
     return {"points": points, "start": start, "length": length, "groups": groups, "cells": cells}
 
 
-def workload_plan(seed):
+def workload_plan(seed, count=WORKLOAD_RAYS):
     generator = random.Random(seed)
     cell_state = {}
     rays = []
-    while len(rays) < WORKLOAD_RAYS:
+    while len(rays) < count:
         ray = workload_ray(generator, cell_state)
         if ray is None:
             continue
@@ -616,15 +629,17 @@ def workload_plan(seed):
     return rays, grid, planned, generator
 
 
-def case_workload():
+def workload_setup():
     for attempt in range(100):
         rays, grid, planned, generator = workload_plan(1000 + attempt)
         culled = 1 - planned / (RAY_SAMPLES * WORKLOAD_RAYS)
         if abs(culled - 0.97) <= 0.002:
-            break
-    else:
-        raise AssertionError("no workload plan within the culled share")
+            return rays, grid, planned, generator
+    raise AssertionError("no workload plan within the culled share")
 
+
+def case_workload():
+    rays, grid, planned, generator = workload_setup()
     case = Case("workload", 1)
     case.load_tables(feature_tables(generator), grid)
     case.write_resolutions(WORKLOAD_RESOLUTIONS)
@@ -1281,18 +1296,227 @@ def case_reset_both():
 
 
 # ----------------------------------------------------------------------------
+# control
+# ----------------------------------------------------------------------------
+
+CONTROL_RAYS = 3
+BYPASS_FOLDER = "bypass"
+BYPASS_PEAK_BATCHES = 100
+
+
+def ray_batches(rays):
+    return [ray["points"][first:first + 4] for ray in rays for first in range(0, RAY_SAMPLES, 4)]
+
+
+def occupied_cells(grid):
+    """Cells set at both levels, by brick."""
+    cells = collections.defaultdict(list)
+    for brick in grid.occupied_bricks():
+        word = grid.fine[hge.brick_parity(brick)][hge.fine_word_index(brick)]
+        for bit in range(64):
+            if (word >> bit) & 1:
+                cell = (bit & 3, (bit >> 2) & 3, bit >> 4)
+                cells[brick].append(tuple(4 * b + c for b, c in zip(brick, cell)))
+    return cells
+
+
+def occupied_batch(case, cells):
+    """Four lanes in cells set at both levels of one brick or two face-adjacent ones."""
+    generator = case.random
+    first = generator.choice(sorted(cells))
+    choices = [first]
+    neighbours = [brick for brick in face_neighbours(first) if brick in cells]
+    if neighbours and generator.random() < 0.5:
+        choices.append(generator.choice(neighbours))
+    points = [point_in_cell(generator, generator.choice(cells[generator.choice(choices)])) for _ in range(4)]
+    return case.batch([case.lane(point) for point in points])
+
+
+def mixed_batch(case, grid):
+    """Legal lanes anywhere in an occupied brick and a neighbour, mostly in empty cells."""
+    generator = case.random
+    lanes = sorted(generator.sample(range(4), generator.randint(1, 4)))
+    points = legal_points(generator, len(lanes), grid.occupied_bricks(), pair_chance=0.7)
+    slots = [None] * 4
+    for lane, point in zip(lanes, points):
+        slots[lane] = point
+    return case.batch(case.lanes(slots))
+
+
+def mixed_traffic(case, grid, count):
+    before = case.stats["bypass sensitive batches"]
+    results = [mixed_batch(case, grid) for _ in range(count)]
+    assert case.stats["bypass sensitive batches"] - before >= count // 2
+    return results
+
+
+def case_control():
+    case = Case("control", 12, broken_batches=True)
+    generator = case.random
+    rays, grid, _, plan_generator = workload_plan(2000, CONTROL_RAYS)
+    case.load_tables(feature_tables(plan_generator), grid)
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    tables = case.block.tables
+    cells = occupied_cells(grid)
+    tally = collections.Counter()
+
+    # bypass on: rays, partial batches and broken batches
+    case.read(hge.REG_CONTROL)
+    case.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    case.read(hge.REG_CONTROL)
+    extra = []
+    for _ in range(16):
+        lanes = sorted(generator.sample(range(4), generator.randint(1, 3)))
+        points = legal_points(generator, len(lanes), grid.occupied_bricks() if generator.random() < 0.5 else None)
+        slots = [None] * 4
+        for lane, point in zip(lanes, points):
+            slots[lane] = point
+        extra.append(slots)
+
+    # Every third broken batch spans two occupied bricks of one parity, so that
+    # it breaks the rule with the bypass off as well.
+    kinds = ("three", "far same parity", "edge", "star")
+    pairs = [(first, second) for first in sorted(cells) for second in sorted(cells)
+             if first < second and hge.brick_parity(first) == hge.brick_parity(second)]
+    for number in range(24):
+        if number % 3:
+            bricks = broken_bricks(generator, generator.choice(kinds))
+        else:
+            bricks = list(generator.choice(pairs))
+        chosen = bricks + [generator.choice(bricks) for _ in range(4 - len(bricks))]
+        generator.shuffle(chosen)
+        extra.append([point_in_brick(generator, brick) for brick in chosen])
+    generator.shuffle(extra)
+    batches = ray_batches(rays) + extra
+    for slots in batches:
+        result, _ = case.batch(case.lanes(slots))
+        assert result.survivors == result.present
+        for index in result.present:
+            brick = hge.brick_of(*slots[index])
+            bit = hge.fine_bit_index(hge.cell_in_brick(*slots[index]))
+            coarse = tables.coarse_bit(brick)
+            fine = (tables.fine_word(brick) >> bit) & 1
+            tally["kept with coarse bit 0"] += not coarse
+            tally["kept with fine bit 0"] += coarse and not fine
+            if index in result.errors:
+                tally["errors in bricks with coarse bit %d" % coarse] += 1
+                tally["errors of parity %d" % hge.brick_parity(brick)] += 1
+    case.drain()
+    case.read_counters()
+    case.read(hge.REG_STATUS)
+    assert case.block.read(hge.REG_STATUS) == hge.STATUS_IDLE | hge.STATUS_BRICK_ERROR
+    case.write(hge.REG_STATUS, hge.STATUS_BRICK_ERROR)
+    case.read(hge.REG_STATUS)
+
+    # bypass off: the same batches culled by the grid
+    case.section()
+    case.write(hge.REG_CONTROL, 0)
+    case.read(hge.REG_CONTROL)
+    for slots in batches[:len(ray_batches(rays))]:
+        result, _ = case.batch(case.lanes(slots))
+        tally["ray survivors with bypass off"] += len(result.survivors)
+    for slots in batches[len(ray_batches(rays)):]:
+        result, _ = case.batch(case.lanes(slots))
+        tally["errors with bypass off"] += len(result.errors)
+    assert tally["ray survivors with bypass off"] == sum(ray["length"] for ray in rays)
+    case.drain()
+    case.read_counters()
+    case.read(hge.REG_STATUS)
+
+    # writes while the survivor queue is full and batches wait in the cull
+    case.section()
+    rounds = ([1], [0], [0xFFFFFFFF, 0x00000000, 0x80000001], [0xFFFFFFFE], [0x00000001], [0x7FFFFFFE])
+    for number, values in enumerate(rounds):
+        for _ in range(8):
+            occupied_batch(case, cells)
+        if number % 2:
+            case.read(hge.REG_CONTROL)
+        for order, value in enumerate(values):
+            assert case.pipeline.c2 is not None and case.pipeline.c1 is not None
+            case.write(hge.REG_CONTROL, value)
+            tally["writes in traffic"] += 1
+            if order < len(values) - 1:
+                for _ in range(4):
+                    occupied_batch(case, cells)
+        case.read(hge.REG_CONTROL)
+        mixed_traffic(case, grid, 5)
+        if number == 2:
+            case.write(hge.REG_CONTROL, values[-1])
+        case.read(hge.REG_CONTROL)
+        mixed_traffic(case, grid, 5)
+        case.drain()
+    case.read_counters()
+    case.read(hge.REG_STATUS)
+
+    # a core reset keeps CONTROL, a register port reset clears it
+    case.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    case.read(hge.REG_CONTROL)
+    mixed_traffic(case, grid, 6)
+    case.drain()
+    case.core_reset(2)
+    case.read(hge.REG_CONTROL)
+    case.read(hge.REG_STATUS)
+    for result, _ in mixed_traffic(case, grid, 6):
+        assert result.survivors == result.present
+    case.drain()
+    case.load_coarse(grid)
+    mixed_traffic(case, grid, 6)
+    case.drain()
+    case.read_counters()
+    case.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    case.cfg_reset(2)
+    case.read(hge.REG_CONTROL)
+    case.read(hge.REG_STATUS)
+    case.read_counters()
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    mixed_traffic(case, grid, 10)
+    case.drain()
+    case.read_counters()
+    case.read(hge.REG_CONTROL)
+
+    for name in ("kept with coarse bit 0", "kept with fine bit 0", "errors in bricks with coarse bit 0",
+                 "errors in bricks with coarse bit 1", "errors of parity 0", "errors of parity 1",
+                 "errors with bypass off"):
+        assert tally[name] > 0, name
+    case.stats.update(tally)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# bypass/peak
+# ----------------------------------------------------------------------------
+
+def case_bypass_peak():
+    rays, grid, _, generator = workload_setup()
+    case = Case("peak", 13, folder=BYPASS_FOLDER)
+    case.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    case.read(hge.REG_CONTROL)
+    case.load_tables(feature_tables(generator), grid)
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    for points in ray_batches(rays)[:BYPASS_PEAK_BATCHES]:
+        result, _ = case.batch([case.lane(point) for point in points])
+        assert result.survivors == [0, 1, 2, 3] and not result.errors
+    assert case.stats["bypass sensitive batches"] >= BYPASS_PEAK_BATCHES * 9 // 10
+    case.drain()
+    case.read_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 BUILDERS = (case_workload, case_peak, case_random, case_levels, case_numeric, case_loads,
-            case_brick, case_registers, case_reset_core, case_reset_cfg, case_reset_both)
+            case_brick, case_registers, case_reset_core, case_reset_cfg, case_reset_both,
+            case_control, case_bypass_peak)
 
 
 def main():
-    os.makedirs(CASE_DIRECTORY, exist_ok=True)
-    for name in os.listdir(CASE_DIRECTORY):
-        if name.endswith((".stim", ".exp")):
-            os.remove(os.path.join(CASE_DIRECTORY, name))
+    for directory in (CASE_DIRECTORY, os.path.join(CASE_DIRECTORY, BYPASS_FOLDER)):
+        os.makedirs(directory, exist_ok=True)
+        for name in os.listdir(directory):
+            if name.endswith((".stim", ".exp")):
+                os.remove(os.path.join(directory, name))
 
     print("%-12s %8s %6s %8s %8s %10s" % ("case", "records", "loads", "batches", "samples", "cycles"))
     total = 0

@@ -248,6 +248,117 @@ def registers_and_resets():
     assert block.read(hge.REG_RES[3]) == 0 and block.read(hge.REG_LOAD_DROPS) == 0
 
 
+@check
+def control_register():
+    block = hge.Block()
+    assert block.read(hge.REG_CONTROL) == 0
+    block.write(hge.REG_CONTROL, 0xFFFFFFFF)
+    assert block.read(hge.REG_CONTROL) == hge.CONTROL_CULL_BYPASS
+    block.write(hge.REG_CONTROL, 0xFFFFFFFE)
+    assert block.read(hge.REG_CONTROL) == 0
+    block.write(hge.REG_CONTROL, 1)
+    block.write(0x40, 0)
+    block.write(0x48, 0)
+    assert block.read(hge.REG_CONTROL) == 1
+    block.core_reset()
+    assert block.read(hge.REG_CONTROL) == 1
+    block.cfg_reset()
+    assert block.read(hge.REG_CONTROL) == 0
+
+
+@check
+def bypass_keeps_every_present_lane():
+    block = full_block()
+    brick_a = (2, 2, 2)            # parity 0, fine word empty
+    brick_b = (3, 2, 2)            # parity 1, coarse bit cleared
+    block.load(hge.fine_load_address(brick_a), 0)
+    block.load(hge.COARSE_BASE | 2, ((1 << 64) - 1) & ~(1 << ((2 << 3) | 3)))
+
+    def point(brick):
+        return tuple(axis << 13 for axis in brick)
+
+    lanes = [hge.pack_lane(*point(brick_a), 0), 0, hge.pack_lane(*point(brick_b), 1),
+             hge.pack_lane(*point(brick_a), 2)]
+    result, _ = block.batch(hge.pack_batch(lanes))
+    assert result.survivors == [] and result.coarse_culled == [2] and result.fine_culled == [0, 3]
+
+    block.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    result, samples = block.batch(hge.pack_batch(lanes))
+    assert result.present == result.candidates == result.survivors == [0, 2, 3]
+    assert not result.coarse_culled and not result.fine_culled and not result.errors
+    assert [tag for tag, _ in samples] == [0, 1, 2]
+    assert block.read(hge.REG_CANDIDATES) == 6
+    assert block.read(hge.REG_SURVIVORS) == 3
+    assert block.read(hge.REG_SAMPLES) == 3
+    assert block.read(hge.REG_BRICK_ERRORS) == 0
+
+
+@check
+def bypass_keeps_the_brick_rule():
+    block = full_block()
+    brick_a = (2, 2, 2)            # parity 0, coarse bit cleared
+    brick_b = (3, 2, 2)            # parity 1
+    brick_c = (2, 4, 2)            # parity 0, not adjacent to A
+    brick_d = (3, 4, 2)            # parity 1, coarse bit cleared
+    plane = (1 << 64) - 1
+    block.load(hge.COARSE_BASE | 2, plane & ~(1 << ((2 << 3) | 2)) & ~(1 << ((4 << 3) | 3)))
+
+    def point(brick):
+        return tuple(axis << 13 for axis in brick)
+
+    lanes = [hge.pack_lane(*point(brick), tag) for tag, brick in enumerate((brick_a, brick_b, brick_c, brick_d))]
+    result, _ = block.batch(hge.pack_batch(lanes))
+    assert result.coarse_culled == [0, 3] and result.survivors == [1, 2] and not result.errors
+
+    # A is now the reference of parity 0 and D is checked against B
+    block.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    result, _ = block.batch(hge.pack_batch(lanes))
+    assert result.candidates == [0, 1, 2, 3] and result.survivors == [0, 1, 2, 3]
+    assert result.errors == [2, 3]
+    assert block.read(hge.REG_BRICK_ERRORS) == 2
+    assert block.read(hge.REG_SURVIVORS) == 6 and block.read(hge.REG_CANDIDATES) == 8
+    assert block.read(hge.REG_STATUS) == hge.STATUS_IDLE | hge.STATUS_BRICK_ERROR
+
+
+@check
+def bypass_needs_no_fine_word():
+    block = hge.Block()
+    for address in range(0x800):
+        block.load(address, 0)
+    block.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    lanes = [hge.pack_lane(0x1000, 0x2000, 0x3000, 5)]
+    result, samples = block.batch(hge.pack_batch(lanes))
+    assert result.survivors == [0] and [tag for tag, _ in samples] == [5]
+
+
+@check
+def bypass_same_outcome_in_occupied_cells():
+    # A legal batch culls alike with and without the bypass exactly when
+    # every present lane is occupied at both levels.
+    generator = random.Random(5)
+    block = hge.Block()
+    for address in range(0x800, 0xA08):
+        block.load(address, generator.getrandbits(64) | generator.getrandbits(64))
+    tables = block.tables
+    alike = 0
+    for _ in range(4000):
+        brick = tuple(generator.randrange(7) for _ in range(3))
+        step = generator.choice(((1, 0, 0), (0, 1, 0), (0, 0, 1)))
+        other = tuple(a + b for a, b in zip(brick, step))
+        lanes = []
+        for tag in range(4):
+            cell = tuple((axis << 2) | generator.randrange(4) for axis in generator.choice((brick, other)))
+            point = tuple((axis << 11) | generator.randrange(2048) for axis in cell)
+            lanes.append(hge.unpack_lane(hge.pack_lane(*point, tag, generator.random() < 0.9)))
+        normal = hge.cull(tables, lanes)
+        bypassed = hge.cull(tables, lanes, bypass=True)
+        assert bypassed.survivors == normal.present and not bypassed.errors and not normal.errors
+        occupied = not normal.coarse_culled and not normal.fine_culled
+        assert (normal.survivors == bypassed.survivors) == occupied
+        alike += occupied
+    assert 0 < alike < 4000
+
+
 def main():
     passed = failed = 0
     for function in CHECKS:
