@@ -23,7 +23,8 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco final report views hold-sinks scan-hold clock-spread scan-margin clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco base cones patch reroute trim final report views \
+        eco-rtl hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -54,6 +55,14 @@ export PLACE_DENSITY
 ROUTE_THREADS    ?= 8
 export ROUTE_THREADS
 
+# Release 1.2 is an ECO on the final layout of release 1.1, which is rebuilt
+# from its own commit in a tree and build folder of its own.
+BASE_COMMIT ?= 91ad74f
+BASE_DIR    ?= build/base
+BASE_BUILD  := $(BASE_DIR)/flow
+FINAL       ?= 9_eco
+export FINAL
+
 # ============================================================================
 # Stamps
 # ============================================================================
@@ -71,8 +80,14 @@ INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BU
 INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
                    $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
+INPUTS_cones     = flow/eco_cones.py $(BASE_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.v
+INPUTS_patch     = flow/kit.tcl flow/eco_patch.tcl $(FLOW_BUILD)/8_patch.json $(BASE_BUILD)/7_eco.odb
+INPUTS_reroute   = flow/kit.tcl flow/corners.tcl flow/eco_route.tcl $(SDC) $(FLOW_BUILD)/8_patch.odb
+INPUTS_trim      = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
+                   $(FLOW_BUILD)/8_final.odb
+INPUTS_gds_eco   = flow/gds.py $(FLOW_BUILD)/9_eco.def
 INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl flow/pins.tcl constraints/hge_func.sdc \
-                   constraints/hge_shift.sdc $(FLOW_BUILD)/7_eco.odb
+                   constraints/hge_shift.sdc $(FLOW_BUILD)/$(FINAL).odb
 
 SETTINGS_synth     = $(CLOCK_PERIOD_PS) $(ABC_SCRIPT)
 SETTINGS_floorplan = $(CORE_UTILIZATION) $(REPAIR_ALLOWANCE) $(CORE_AREA_FIXED)
@@ -83,7 +98,12 @@ SETTINGS_cts       =
 SETTINGS_route     = $(ROUTE_THREADS)
 SETTINGS_eco       =
 SETTINGS_gds       =
-SETTINGS_report    =
+SETTINGS_cones     =
+SETTINGS_patch     =
+SETTINGS_reroute   = $(ROUTE_THREADS)
+SETTINGS_trim      =
+SETTINGS_gds_eco   =
+SETTINGS_report    = $(FINAL)
 
 .SECONDEXPANSION:
 $(FLOW_BUILD)/%.stamp: $$(INPUTS_$$*) FORCE
@@ -105,7 +125,11 @@ place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 route:     $(FLOW_BUILD)/6_final.odb
 eco:       $(FLOW_BUILD)/7_eco.odb
-final:     $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds
+cones:     $(FLOW_BUILD)/8_patch.json
+patch:     $(FLOW_BUILD)/8_patch.odb
+reroute:   $(FLOW_BUILD)/8_final.odb
+trim:      $(FLOW_BUILD)/9_eco.odb
+final:     $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco.gds
 report:    $(FLOW_BUILD)/final_summary.txt
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
@@ -137,6 +161,55 @@ $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp
 	$(call MEASURE,gds) $(KLAYOUT) -r flow/gds.py \
 	    -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds.log
 
+# ============================================================================
+# Release 1.2 stages
+# ============================================================================
+
+# The base is rebuilt by its own Makefile in a clean environment, so that no
+# setting of this tree reaches it; its stamps decide what runs.
+base:
+	@mkdir -p $(BASE_DIR)
+	@commit=$$(git rev-parse --verify $(BASE_COMMIT)^{commit}); \
+	if [ "$$commit" != "$$(cat $(BASE_DIR)/src/.commit 2>/dev/null)" ]; then \
+	    rm -rf $(BASE_DIR)/src && mkdir -p $(BASE_DIR)/src && \
+	    git archive $$commit | tar -x -C $(BASE_DIR)/src && \
+	    echo $$commit > $(BASE_DIR)/src/.commit; \
+	fi
+	cd $(BASE_DIR)/src && env -i PATH="$$PATH" HOME="$$HOME" \
+	    $(MAKE) final FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(BASE_BUILD)) THREADS=4 ROUTE_THREADS=8
+
+$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/7_eco.odb $(BASE_BUILD)/7_eco.gds: base
+
+# The RTL change of the ECO, applied to a copy of the frozen RTL, must give
+# the RTL of this tree.
+eco-rtl:
+	rm -rf build/eco_rtl && mkdir -p build/eco_rtl
+	git archive $(BASE_COMMIT) rtl | tar -x -C build/eco_rtl
+	patch -p1 -s -d build/eco_rtl < eco/cull_bypass.patch
+	diff -r build/eco_rtl/rtl rtl
+	@echo "eco-rtl: frozen RTL with eco/cull_bypass.patch equals rtl/"
+
+$(FLOW_BUILD)/8_patch.json: $(FLOW_BUILD)/cones.stamp
+	python3 flow/eco_cones.py $(BASE_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.v $@ \
+	    --library $(FLOW_HOME)/platforms/asap7/lib/NLDM | tee $(FLOW_BUILD)/cones.log
+
+$(FLOW_BUILD)/8_patch.odb: $(FLOW_BUILD)/patch.stamp
+	$(call MEASURE,patch) env ECO_BASE=$(BASE_BUILD)/7_eco.odb \
+	    $(OPENROAD) -log $(FLOW_BUILD)/patch.log flow/eco_patch.tcl
+
+$(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def &: $(FLOW_BUILD)/reroute.stamp
+	$(call MEASURE,reroute) $(OPENROAD) -log $(FLOW_BUILD)/reroute.log flow/eco_route.tcl
+
+$(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco.def &: $(FLOW_BUILD)/trim.stamp
+	$(call MEASURE,extract_eco) env ECO_IN=8_final \
+	    $(OPENROAD) -log $(FLOW_BUILD)/extract_eco.log flow/extract.tcl
+	$(call MEASURE,trim) env ECO_IN=8_final ECO_OUT=9_eco \
+	    $(OPENROAD) -log $(FLOW_BUILD)/trim.log flow/eco.tcl
+
+$(FLOW_BUILD)/9_eco.gds: $(FLOW_BUILD)/gds_eco.stamp
+	$(call MEASURE,gds_eco) $(KLAYOUT) -r flow/gds.py \
+	    -rd def_file=$(FLOW_BUILD)/9_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds_eco.log
+
 $(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
 	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
 	SDC=constraints/hge_func.sdc  $(OPENROAD) -log $(FLOW_BUILD)/pins_func.log flow/pins.tcl
@@ -162,19 +235,30 @@ views: final report
 hold-sinks: final
 	$(OPENROAD) -log $(FLOW_BUILD)/hold_sinks.log flow/hold_sinks.tcl
 
+# Hold buffers of a database by insertion number, which shows each buffer
+# that repair inserted and took out again
+HOLD_NUMBERS_DB ?= $(BASE_BUILD)/6_cts.odb
+
+hold-numbers:
+	HOLD_DB=$(HOLD_NUMBERS_DB) $(OPENROAD) -log $(FLOW_BUILD)/hold_numbers.log flow/hold_numbers.tcl
+
+# Spare cell clusters, the unit around each and the farthest cell from one
+spare-map: final
+	$(OPENROAD) -log $(FLOW_BUILD)/spare_map.log flow/spare_map.tcl
+
 # Clock arrivals at the scan inputs that still need hold buffers
 scan-hold: final
 	$(OPENROAD) -log $(FLOW_BUILD)/scan_hold.log flow/scan_hold.tcl
 
 # Clock arrivals of the core_clk registers by clock gate on the final layout
 clock-spread: final
-	CLOCK_SPEF=$(FLOW_BUILD)/7_eco.spef $(OPENROAD) -log $(FLOW_BUILD)/clock_spread.log flow/clock_spread.tcl
+	CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef $(OPENROAD) -log $(FLOW_BUILD)/clock_spread.log flow/clock_spread.tcl
 
 # Hold slack at the scan inputs, tree-stage estimate against extraction
 scan-margin: final
 	SLACK_DB=$(FLOW_BUILD)/6_cts.odb SLACK_SPEF= SLACK_OUT=$(FLOW_BUILD)/scan_slack_cts.txt \
 	    $(OPENROAD) -log $(FLOW_BUILD)/scan_slack_cts.log flow/scan_slack.tcl
-	SLACK_DB=$(FLOW_BUILD)/7_eco.odb SLACK_SPEF=$(FLOW_BUILD)/7_eco.spef SLACK_OUT=$(FLOW_BUILD)/scan_slack_final.txt \
+	SLACK_DB=$(FLOW_BUILD)/$(FINAL).odb SLACK_SPEF=$(FLOW_BUILD)/$(FINAL).spef SLACK_OUT=$(FLOW_BUILD)/scan_slack_final.txt \
 	    $(OPENROAD) -log $(FLOW_BUILD)/scan_slack_final.log flow/scan_slack.tcl
 	python3 flow/scan_margin.py $(FLOW_BUILD)/scan_slack_cts.txt $(FLOW_BUILD)/scan_slack_final.txt \
 	    | tee $(FLOW_BUILD)/scan_margin.txt
@@ -238,7 +322,8 @@ ci: function-check latency-check xreset floorplan-check vt-check scan-shift earl
 # Sign-off
 # ============================================================================
 
-FINAL_DB ?= $(FLOW_BUILD)/7_eco.odb
+FINAL_DB     ?= $(FLOW_BUILD)/$(FINAL).odb
+FINAL_CHAINS ?= $(FLOW_BUILD)/8_scan_chains.txt
 
 .PHONY: signoff own-checks
 
@@ -246,14 +331,15 @@ FINAL_DB ?= $(FLOW_BUILD)/7_eco.odb
 own-checks: final
 	PLACED_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
 	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_vt.tcl
-	SCAN_DB=$(FINAL_DB) flow/scan_shift.sh
-	SCAN_DB=$(FINAL_DB) flow/scan_shift_fail.sh
+	SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) flow/scan_shift.sh
+	SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) flow/scan_shift_fail.sh
 	tests/latency/run.sh
 	tests/xreset/xreset.sh
+	$(MAKE) bench-one TEST=peak BENCH_ARGS=+cases=tests/cases/bypass BENCH_BUILD=build/tb_bypass
 
 # Every level from a clean checkout to GDS and the hand-off views, the
 # command, then the own checks; the own checks run even when the command
 # reports misses
-signoff: final report views
+signoff: eco-rtl final report views
 	$(SIGNOFF) --out build/signoff/hge; status=$$?; \
 	$(MAKE) own-checks && exit $$status

@@ -155,6 +155,13 @@ never dropped unless its coarse or fine bit was read as 0. A core reset
 clears the coarse grid, so every lane is dropped until the coarse grid is
 loaded again.
 
+While CONTROL.CULL_BYPASS is 1, step 1 takes every present lane as a
+candidate and step 3 keeps every candidate of the reference brick whatever
+its fine bit. Steps 2 and 4 are unchanged, so a batch that breaks the
+two-brick rule still counts its brick-rule errors, and CANDIDATES, SURVIVORS
+and SAMPLES count as for any batch. A batch takes CULL_BYPASS once, when it
+enters the coarse test, and uses that value for all four lanes.
+
 3.2 Hash and weights
 --------------------
 
@@ -331,7 +338,12 @@ Address Name           Access Reset       Function
 0x34    RES5           RW     0           resolution of level 5
 0x38    RES6           RW     0           resolution of level 6
 0x3C    RES7           RW     0           resolution of level 7
+0x44    CONTROL        RW     0           bit 0 CULL_BYPASS: keep every present lane (3.1)
 ======= ============== ====== =========== ===========================================
+
+CONTROL, like RES0 to RES7, is reset by the register port reset only, and
+keeps its value through a core reset. Its bits 31 to 1 are not stored and
+read 0.
 
 The counters are 32 bits wide and wrap. They are reset by the register port
 reset only. A counter read returns its value at some core cycle during the
@@ -372,6 +384,9 @@ in flight reads                                 a sample reads each of its words
 Load to a coarse plane while batches pass       free: each lane sees the old or the new plane
 Write of RESl while samples are in flight       free: each level of a sample uses the old or the new value
                                                 for all three axes
+Write of CONTROL while batches pass             a batch accepted after ``cfg_ack`` rises for the write uses
+                                                the new value; an earlier batch uses the old or the new value
+                                                for all four lanes
 Load and a feature-bank or fine-bank read in    the load takes the bank; the read waits one cycle and then
 the same cycle                                  reads, so no sample is lost or repeated
 W1C write and a STATUS event in one cycle       the bit stays set

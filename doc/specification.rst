@@ -76,6 +76,13 @@ one AO21 gate. Each coarse read is a one-hot AND-OR over predecoded brick
 coordinates, since a plain 512:1 select driven by the index bits has too much
 fanout on them.
 
+CONTROL.CULL_BYPASS reaches the cull as one level from the register block.
+Stage C1 samples it with the batch, forces the batch's candidate bits to its
+present bits, and carries the sampled value through C2 and the read stage to
+C3, where it forces the fine test to keep every candidate. The stall rule
+therefore counts the lanes that can survive under either value. One sample
+serves all four lanes, so a batch never mixes the two rules.
+
 2.3 Compact and survivor queue
 ------------------------------
 
@@ -220,6 +227,12 @@ The register block and the core side of the handshake are reset by the
 register port reset through a two-flop synchronizer into ``core_clk``, not by
 the core reset, so the register port is never backed by logic in reset
 unless it is in reset itself.
+
+A write of CONTROL takes effect on the ``core_clk`` edge on which the core
+side raises its acknowledge. That level needs at least one ``cfg_clk`` edge
+to reach ``cfg_ack``, so every batch accepted after ``cfg_ack`` rises enters
+C1 after the write and uses the new value. A batch accepted earlier can wait
+in C0 or the skid register during the write and take either value.
 
 3 Unit interfaces
 =================

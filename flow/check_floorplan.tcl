@@ -417,12 +417,18 @@ proc check_design {} {
     # Scan
     # ------------------------------------------------------------------------
 
+    # Spare flops have their clock and scan pins tied and stand on no chain.
     set flops 0
+    set spares 0
     set plain {}
     set scan_flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![matches_any $master $flop_masters]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
             continue
         }
         incr flops
@@ -434,7 +440,7 @@ proc check_design {} {
     }
     result scan_flops [expr {$flops > 0 && [llength $plain] == 0}] \
         [expr {[llength $plain] ? "[llength $plain] of $flops flops are no $scan_masters: [some $plain]" \
-            : "every one of $flops flops is $scan_masters"}]
+            : "every one of $flops flops is $scan_masters, $spares spare flops apart"}]
 
     set inputs  {}
     set outputs {}

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/7_eco.odb"}]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$final.odb"}]
 set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set output   [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build/clock_spread.txt"}]
 

@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] names.tcl]
 
+set stage_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_final"}]
+set stage_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_eco"}]
+
 read_corner_libraries
-read_db $build/6_final.odb
+read_db $build/$stage_in.odb
 
 set block [ord::get_db_block]
 
@@ -20,13 +23,13 @@ set block [ord::get_db_block]
 # the instance names that it was written with.
 puts "eco: renamed [rename_instances $block] instances"
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_final.spef
+    read_spef -corner $corner $build/$stage_in.spef
 }
 
 read_routed_constraints
 set_propagated_clock [all_clocks]
 
-set report $build/eco_timing.rpt
+set report $build/${stage_out}_timing.rpt
 set channel [open $report w]
 puts $channel "Before\n[slack_summary]\n"
 close $channel
@@ -366,5 +369,5 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max 3 -sort_by_slack -format end -digits 1                            >> $report
 report_check_types -max_slew -violators                                          >> $report
 
-write_db  $build/7_eco.odb
-write_def $build/7_eco.def
+write_db  $build/$stage_out.odb
+write_def $build/$stage_out.def

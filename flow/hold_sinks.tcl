@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 
-set database [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$build/7_eco.odb"}]
+set database [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 

@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corner_libraries
-read_db $build/7_eco.odb
+read_db $final.odb
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/7_eco.spef
+    read_spef -corner $corner $final.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file

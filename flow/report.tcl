@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corner_libraries
-read_db $build/7_eco.odb
+read_db $final.odb
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -19,7 +19,7 @@ set units [$block getDbUnitsPerMicron]
 # corner. Where extraction fails, the design is routed globally again and
 # its wires are estimated, and the summary says so.
 source $platform/setRC.tcl
-set spef $build/7_eco.spef
+set spef $final.spef
 if {[catch {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -74,12 +74,13 @@ awk -v count=$chain_count '
         exit bad
     }' "$chains" > "$work/lengths.hex" || fail "bad chain table $chains"
 
-# Every scan flop of the netlist must sit on a listed chain.
+# Every scan flop of the netlist but the spares, whose clock and scan pins
+# are tied, must sit on a listed chain.
 listed=0
 while read -r length; do
     listed=$((listed + 16#$length))
 done < "$work/lengths.hex"
-flops=$(grep -cE '^\s+SDFH\w+\s' "$netlist" || true)
+flops=$(grep -E '^\s+SDFH\w+\s' "$netlist" | grep -cvE '^\s+SDFH\w+\s+spare_' || true)
 [[ $listed -eq $flops ]] || fail "the chains list $listed flops, the netlist holds $flops scan flops"
 
 # ----------------------------------------------------------------------------

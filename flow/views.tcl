@@ -15,7 +15,7 @@ file mkdir $views
 # The abstract and the netlist need no timing, so they are written in the
 # session without a corner.
 if {$corner eq "none"} {
-    read_db $build/7_eco.odb
+    read_db $final.odb
     write_abstract_lef -bloat_occupied_layers $views/hge.lef
 
     # The abstract states no symmetry, and a placer then keeps the block at
@@ -30,8 +30,8 @@ if {$corner eq "none"} {
     puts -nonewline $channel $text
     close $channel
     write_verilog -remove_cells {TAPCELL* FILLER*} $views/hge.v
-    file copy -force $build/7_eco.gds  $views/hge.gds
-    file copy -force $build/7_eco.spef $views/hge.spef
+    file copy -force $final.gds  $views/hge.gds
+    file copy -force $final.spef $views/hge.spef
     exit
 }
 
@@ -56,9 +56,9 @@ if {$corner eq "sdc"} {
         }
     }
 
-    read_db $build/7_eco.odb
+    read_db $final.odb
     foreach name {slow typical fast} {
-        read_spef -corner $name $build/7_eco.spef
+        read_spef -corner $name $final.spef
     }
 
     set ::clock_tree_built 1
@@ -166,8 +166,8 @@ foreach flavor {LVT RVT SLVT} {
 }
 read_liberty $library/fakeram_256x64.lib
 
-read_db $build/7_eco.odb
-read_spef $build/7_eco.spef
+read_db $final.odb
+read_spef $final.spef
 
 # The SDC's driving cell would be counted into every arc of the model, so
 # the model is written from a copy without it, with ideal input edges, and

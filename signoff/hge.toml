@@ -8,8 +8,24 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/7_eco.odb"
-gds   = "build/flow/7_eco.gds"
+odb   = "build/flow/9_eco.odb"
+gds   = "build/flow/9_eco.gds"
+
+# ------------------------------------------------------------------------------
+# ECO on the release 1.1 layout
+# ------------------------------------------------------------------------------
+
+# The base is the final database of release 1.1, rebuilt from its commit by
+# make base. The patch adds cells and moves none of the base's.
+[frozen]
+start  = "build/base/flow/7_eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*", "spare_*", "FILLER*", "cull.c1_bypass_reg", "cull.c2_bypass_reg", "cull.read_bypass_reg",
+          "regs.cull_bypass_reg"]
+reason = """eco_* are the patch's gates (selects, inverters and the new registers' input cones), \
+spare_* the spare cell clusters, and FILLER* the fillers, which are removed to make room and placed again \
+after routing. The four bypass registers are the new flops on the clock tree, each hung on the leaf of a \
+register behind its own clock gate."""
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -30,6 +46,18 @@ sdc  = ["constraints/hge_shift.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------------------
+
+# The bypass case runs under the bench's peak procedure from a folder of its
+# own, which measures its rate against 8 cycles a sample. make own-checks
+# runs it too, since an extra bench is left out at a release.
+[[extra_bench]]
+top      = "hge_tb"
+files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
+plusargs = ["+test=peak +cases=tests/cases/bypass"]
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -123,23 +151,23 @@ says    = "XRESET FAIL out_valid is x"
 [[fault]]
 name    = "crossed_scan_chains"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/cross_chains.tcl"
-command = "SCAN_DB=build/flow/7_eco.odb flow/scan_shift.sh"
+command = "SCAN_DB=build/flow/9_eco.odb SCAN_CHAINS=build/flow/8_scan_chains.txt flow/scan_shift.sh"
 says    = "SCAN FAIL 2 of 16 chains"
-needs   = ["build/flow/7_eco.odb"]
+needs   = ["build/flow/9_eco.odb", "build/flow/8_scan_chains.txt"]
 release = true
 
 [[fault]]
 name    = "mirrored_feature_bank"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/mirror_bank.tcl"
-command = "PLACED_DB=build/flow/7_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
+command = "PLACED_DB=build/flow/9_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
 says    = "FAIL  feature_pins"
-needs   = ["build/flow/7_eco.odb"]
+needs   = ["build/flow/9_eco.odb"]
 release = true
 
 [[fault]]
 name    = "slvt_share"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/slvt_swap.tcl"
-command = "CHECK_DB=build/flow/7_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
+command = "CHECK_DB=build/flow/9_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
 says    = "FAIL  SLVT on"
-needs   = ["build/flow/7_eco.odb"]
+needs   = ["build/flow/9_eco.odb"]
 release = true
