@@ -367,7 +367,7 @@ def layout_patch(patch, registers, reconnect, clock_peers):
             return reference
         source = patch.nets[reference] if reference in patch.nets else ["tie", int(reference[-1])]
         if source[0] == "new":
-            nets[reference] = {"kind": "new", "name": layout_name(reference)}
+            nets[reference] = {"kind": "new", "name": layout_name(reference) + "_net"}
         elif source[0] == "tie":
             nets[reference] = {"kind": "tie", "value": source[1]}
         elif source[0] == "pinnet":

@@ -42,7 +42,11 @@ set patch_nets {}
 dict for {reference entry} [dict get $patch nets] {
     switch [dict get $entry kind] {
         new {
-            set net [odb::dbNet_create $block [dict get $entry name]]
+            set name [dict get $entry name]
+            if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+                error "eco_patch: the name $name is taken"
+            }
+            set net [odb::dbNet_create $block $name]
         }
         pinnet {
             set net [[[instance [dict get $entry cell]] findITerm [dict get $entry pin]] getNet]
@@ -51,7 +55,7 @@ dict for {reference entry} [dict get $patch nets] {
             set value [dict get $entry value]
             set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
             set tie [odb::dbInst_create $block $master eco_tie_$value]
-            set net [odb::dbNet_create $block eco_tie_$value]
+            set net [odb::dbNet_create $block eco_tie_${value}_net]
             [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
             lappend tie_cells $tie
         }
@@ -98,7 +102,11 @@ foreach cell [dict get $patch cells] {
     if {$master eq "NULL"} {
         error "eco_patch: no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master [dict get $cell name]]
+    set name [dict get $cell name]
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        error "eco_patch: the name $name is taken"
+    }
+    set inst [odb::dbInst_create $block $master $name]
     dict for {pin reference} [dict get $cell pins] {
         [$inst findITerm $pin] connect [dict get $patch_nets $reference]
     }
@@ -295,7 +303,7 @@ proc outside_macros {x y} {
 proc spare_tie {name master pin x y} {
     global db block spare_cells spare_ties
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm $pin] connect $net
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED

@@ -20,12 +20,11 @@ gds   = "build/flow/9_eco.gds"
 [frozen]
 start  = "build/base/flow/7_eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "spare_*", "FILLER*", "cull.c1_bypass_reg", "cull.c2_bypass_reg", "cull.read_bypass_reg",
-          "regs.cull_bypass_reg"]
-reason = """eco_* are the patch's gates (selects, inverters and the new registers' input cones), \
-spare_* the spare cell clusters, and FILLER* the fillers, which are removed to make room and placed again \
-after routing. The four bypass registers are the new flops on the clock tree, each hung on the leaf of a \
-register behind its own clock gate."""
+except = ["spare_*", "cull.c1_bypass_reg", "cull.c2_bypass_reg", "cull.read_bypass_reg", "regs.cull_bypass_reg"]
+reason = """The four bypass registers are the patch's new flops on the clock tree, each hung on the leaf \
+of the nearest register behind its own clock gate. The spare flops (spare_*) are new cells whose clock pins \
+are tied low, which the clock tree check counts among its changes. The patch's gates add to the layout and \
+move no start cell, and the fillers taken out to make room are not counted."""
 
 # ------------------------------------------------------------------------------
 # Modes
