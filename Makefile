@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts route eco base cones patch reroute trim final report views \
-        eco-rtl hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
+        eco-rtl base-check hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -175,10 +175,15 @@ base:
 	    git archive $$commit | tar -x -C $(BASE_DIR)/src && \
 	    echo $$commit > $(BASE_DIR)/src/.commit; \
 	fi
-	cd $(BASE_DIR)/src && env -i PATH="$$PATH" HOME="$$HOME" \
+	cd $(BASE_DIR)/src && env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" \
 	    $(MAKE) final FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(BASE_BUILD)) THREADS=4 ROUTE_THREADS=8
 
 $(BASE_BUILD)/1_synth.v $(BASE_BUILD)/7_eco.odb $(BASE_BUILD)/7_eco.gds: base
+
+# The rebuilt base must be release 1.1's layout: its GDS is compared with the
+# recorded digest, time stamps left out.
+base-check: base
+	python3 flow/gds_digest.py $(BASE_BUILD)/7_eco.gds runs/release_1.1_gds.sha256
 
 # The RTL change of the ECO, applied to a copy of the frozen RTL, must give
 # the RTL of this tree.
@@ -328,7 +333,7 @@ FINAL_CHAINS ?= $(FLOW_BUILD)/8_scan_chains.txt
 .PHONY: signoff own-checks
 
 # The project's own checks on the final layout, after the command
-own-checks: final
+own-checks: final base-check
 	PLACED_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
 	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_vt.tcl
 	SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) flow/scan_shift.sh

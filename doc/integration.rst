@@ -553,3 +553,33 @@ setup path of that run (+31.1 ps at SS) runs from an input port to a
 register, and its worst hold path (+3.0 ps at FF) ends at a scan input. The
 SRAM inputs keep +3.7 ps at FF beyond 10 ps of margin on the macro's
 typical-only hold figure (the specification, section 10).
+
+10 Changes in release 1.2
+=========================
+
+Release 1.2 is an ECO on the layout of release 1.1. Outline, pins, pin
+order, macro places, the power grid and the clock tree are those of 1.1, so
+the floorplan of the renderer needs no change. What the SoC team sees is
+listed in the table below.
+
+=================== =====================================================================
+Item                Change
+=================== =====================================================================
+Register map        CONTROL at 0x44, RW, reset 0 by the register port reset. Bit 0
+                    CULL_BYPASS keeps every present candidate (interface, sections 3.1,
+                    6.1 and 7). Software that never writes 0x44 sees release 1.1's
+                    behaviour.
+LEF                 unchanged: same size, pins and obstructions
+Netlist             four new scan flip-flops, the patch's gates and 575 spare cells; the
+                    scan chains that took the new flops are one flop longer
+Liberty, SDC        same ports and constraints; the timing figures are those of run
+                    record "Release 1.2"
+GDS, SPEF           the patched layout
+=================== =====================================================================
+
+Spare cells stand in 25 clusters of 23 cells over the whole core, none more
+than about 26 um from a register of any unit. The specification, section
+12.2, gives the mix and the cluster map, and ``make spare-map`` lists them
+from the final layout. Their inputs are tied, the gates are dont_touch and
+the flip-flops have their clock tied low, so they draw leakage only. A later
+fix in metal only connects a spare in place of its tie.

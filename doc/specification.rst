@@ -716,7 +716,100 @@ about 54,000 placed cells.
 The plan's split by unit is close except for the interpolator, whose seven
 stages hold about 500 more flip-flops than the plan's four.
 
-12 Known weaknesses
+12 Engineering change of release 1.2
+====================================
+
+Release 1.2 adds CONTROL.CULL_BYPASS (interface, section 6.1) as an ECO on
+the final layout of release 1.1, whose placement, clock tree, pins and
+outline are kept. The RTL change is recorded against the frozen RTL of
+release 1.1 in ``eco/cull_bypass.patch``, and ``make eco-rtl`` applies it to
+a copy of that RTL and compares the result with ``rtl/``. ``make base``
+rebuilds release 1.1 from commit ``91ad74f`` in a tree of its own, and the
+ECO stages work on its final database.
+
+12.1 Patch
+----------
+
+No tool computes a functional patch, so the patch stage compares the new
+netlist with the one of release 1.1. Every net of both is given a signature
+by simulating 8,192 random patterns, with registers, macros and clock gates
+as named inputs. A register, macro or clock gate input whose signature
+differs, and every new register, is an end of the patch. The ends of this
+change are the four new registers (the CONTROL bit and its three copies
+that travel with a batch through C1, C2 and the read stage), the four
+``c1_candidate`` bits, the four ``survivor_mask`` bits and bit 0 of the
+register block's read data.
+
+For an end whose new function equals its old one while the new register is
+0, the patch is a select (AO22 with an inverter on the register) between the
+old input and a copy of the new cone with that register at 1. This keeps the
+coarse test, whose new cone holds about 450 gates a lane, where it stands.
+The cone of a new register, and the copy under the set register, are taken
+from the new netlist back to nets whose signatures the old netlist has.
+Signatures with fewer than 24 ones or zeros are rare events that random
+patterns cannot tell apart, and are never matched. Each select stands
+beside its register, since that input path is usually the register's
+longest. The other new cells start at the mean of the cells they connect to
+and are legalized into free space with every base cell locked.
+
+Each new register is a scan flip-flop. It takes the clock leaf and the scan
+enable net of the nearest register behind the same clock gate, and enters
+that register's chain just ahead of it. The route stage repairs slew and
+hold on the patch's nets only, with every other net held, and routes again
+the nets whose pins changed. Sign-off's equivalence check proves the patched
+netlist against the new netlist.
+
+12.2 Spare cells
+----------------
+
+Spare cells stand in 25 clusters of 23 cells on a 5 by 5 grid over the core,
+so that every cell of the logic lies within about 26 um of a cluster. A
+cluster whose grid point falls on an SRAM stands beside it. Each cluster
+holds the cells in the table below, enough for a small state machine, a
+two-input select, an AND-OR and a counter bit. The kit has no two-input
+multiplexer, so an AO22 with an inverter serves as one.
+
+============== ======= ======= ===================================
+Cell           Cluster Total   Inputs tied to
+============== ======= ======= ===================================
+NAND2x1        4       100     TIEHI
+NOR2x1         3       75      TIELO
+INVx2          3       75      TIELO
+AOI22x1        2       50      TIELO
+OAI22x1        2       50      TIELO
+AO22x1         2       50      TIEHI
+XOR2x1         2       50      TIEHI
+SDFHx1         2       50      TIELO (CLK, D, SE and SI)
+TIELOx1        2       50
+TIEHIx1        1       25
+Total          23      575
+============== ======= ======= ===================================
+
+All are LVT, about 1.1% of the placed cells. The gates and ties are
+dont_touch, so no repair uses them. The flip-flops are left free of
+dont_touch, since the tree builder stops at a dont_touch flop, and stand on
+no scan chain. A metal-only fix connects a spare's inputs in place of its
+tie.
+
+The clusters and the unit with the most registers within 20 um of each are
+given in the table below (``make spare-map``).
+
+========== ============== ============== ============== ============== ==============
+y um       x 20.5         x 52 to 57     x 94 to 103    x 131 to 134   x 167.4
+========== ============== ============== ============== ============== ==============
+165.7      20 cull        21 SRAM row    22 SRAM row    23 SRAM row    24 interpolate
+129.2      15 cull        16 compact     17 gather      18 interpolate 19 interpolate
+93.0       10 cull        11 compact     12 hash        13 interpolate 14 interpolate
+56.8       5 cull         6 hash         7 gather       8 gather       9 interpolate
+20.3       0 cull         1 load         2 gather       3 SRAM row     4 registers
+========== ============== ============== ============== ============== ==============
+
+Clusters 1 to 3 and 21 to 23 stand beside the SRAMs of the south and north
+rows, and "SRAM row" marks those with no register within 20 um. Every unit
+has a cluster within 26 um of each of its registers, and the farthest cell of
+the logic (an SRAM clock buffer) lies 28.6 um from one.
+
+13 Known weaknesses
 ===================
 
 The final layout of release 1.1 meets every target, with the weaknesses in

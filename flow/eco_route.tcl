@@ -127,13 +127,14 @@ if {$violations > 0} {
     error "$violations placement violations"
 }
 
-# Nets that repair split or created lose their wires too.
+# With the base wires in place, detailed routing stopped twice with no
+# access point at the scan input of a net that the patch never touched
+# (DRT-1231), in its first pass and in its third, so every signal net loses
+# its wires and is laid again along its global route, as the base was. The
+# clock nets keep their wires, so the tree's arrivals stay as signed off.
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[$net isDoNotTouch] && ![dict exists $changed [$net getName]]} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
     set wire [$net getWire]
@@ -142,7 +143,7 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-puts "eco_route: $rerouted nets to route"
+puts "eco_route: $rerouted signal nets to route"
 
 global_route -end_incremental -congestion_report_file $build/8_route_congestion.rpt
 
@@ -154,9 +155,8 @@ foreach net $held_nets {
 # Detailed routing
 # ============================================================================
 
-# The router can find no access point at a pin of a net that the patch
-# never touched, where wires around it were routed again. Such a net loses
-# its wires too and the routing is run again, at most three times.
+# Should the router still find no access point at a pin, that pin's net
+# loses its wires too and the routing is run again, at most three times.
 set drc_report $build/8_route_drc.rpt
 set_thread_count $::env(ROUTE_THREADS)
 set extra_nets {}
