@@ -521,7 +521,10 @@ least as far as the other, so that the skew that covers those paths is kept.
 Moving each group into the window alone removed that skew from the cull and
 hash pipelines, whose later stages the builder had clocked earlier, and left
 2,018 hold cells at the tree stage against 1,585 with the order kept (run
-record "Clock tree from the gating").
+record "Clock tree from the gating"). Both are the counts that the repair
+printed. The resizer sets its printed count to zero when it takes back an
+insertion, so they are lower bounds: the tree stage of release 1.1 printed
+1,585 and left 1,965 (run record "Release 1.2").
 
 The tree stage's estimate of a group's mean arrival can be up to 17 ps off
 once routed, so the ECO stage trims the extracted spread: while the registers'

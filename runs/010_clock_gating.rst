@@ -56,8 +56,11 @@ hold repair inserted. Scan gives the order of the chains: by arrival within
 or strips of the width given. The first row's spread is that of the stock
 tree before the SRAM clocks were hung. The hold cells are the counts that
 the repair printed. The database of the last row held 1,965 hold cells
-after the stage, 380 more than printed; the difference was not traced, and
-the release figures count the database.
+after the stage, 380 more than printed, and the release figures count the
+database. The 380 were traced later (run record "Release 1.2"): the first
+hold pass inserted them before it took one insertion back, and taking it
+back set the resizer's printed count to zero, so the printed counts of every
+row are lower bounds.
 
 =================================== ========= ======== ========== ========== =======
 Tree stage trial                    Spread ps Setup ps Hold cells Cell       Scan

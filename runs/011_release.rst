@@ -130,7 +130,8 @@ The hold cells feed, by ``make hold-sinks``::
 
 All 2,110 are ``HB4xp67_ASAP7_75t_R`` delay cells, one a chain but for three.
 The tree stage's repair reported 1,585 insertions where the database held
-1,965 hold cells after the stage; the difference was not traced.
+1,965 hold cells after the stage; the difference was not traced in this run
+(run record "Release 1.2" traces it).
 
 Power
 =====
