@@ -23,7 +23,8 @@ checks the port protocols, the registers and the throughput figures.
 The bench has the runs in the table below. Together they take under 40 s in
 Verilator. The last run reads its case from its own folder and is given to
 sign-off as an extra bench run, since the design description holds twelve
-runs at most.
+runs at most. Sign-off leaves an extra bench out at a release, so ``make
+own-checks`` runs it as well.
 
 =================================== ===================================================================
 Run                                 Content
