@@ -29,18 +29,35 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 set changed {}
+# A net that the patch stage created has no global route, and the
+# incremental router takes up only nets created or changed in its own
+# session, so each such net is made again here under its own name.
+set created 0
 foreach name $patch_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco_route: no net $name"
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire eq "NULL"} {
+        set iterms [$net getITerms]
+        set sig_type [$net getSigType]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $sig_type
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        incr created
+    } else {
         odb::dbWire_destroy $wire
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
     dict set changed $name 1
 }
 
@@ -70,7 +87,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco_route: [dict size $changed] patch nets, [llength $held_nets] held, $spare_cells spare gates held"
+puts "eco_route: [dict size $changed] patch nets ($created made again), [llength $held_nets] held, $spare_cells spare gates held"
 
 # ============================================================================
 # Repair
@@ -147,6 +164,17 @@ puts "eco_route: $rerouted signal nets to route"
 
 global_route -end_incremental -congestion_report_file $build/8_route_congestion.rpt
 
+set unrouted {}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getGuides]] == 0} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "eco_route: [llength $unrouted] patch nets have no global route: [lrange $unrouted 0 9]"
+}
+
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
@@ -195,6 +223,21 @@ if {[file exists $drc_report]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
 }
 puts "eco_route: router violations $markers"
+
+# Every signal net with two pins or more must have wires, since the router
+# passes over a net that has no global route without a word.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "eco_route: [llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
+}
 
 # ============================================================================
 # Fill and supplies
