@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts route eco base cones patch reroute trim final report views \
-        eco-rtl base-check hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
+        eco-rtl base-check eco-picture hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -246,6 +246,11 @@ HOLD_NUMBERS_DB ?= $(BASE_BUILD)/6_cts.odb
 
 hold-numbers:
 	HOLD_DB=$(HOLD_NUMBERS_DB) $(OPENROAD) -log $(FLOW_BUILD)/hold_numbers.log flow/hold_numbers.tcl
+
+# Layout picture with the spare cells and the patch's cells marked
+eco-picture: final
+	$(KLAYOUT) -r flow/eco_picture.py -rd gds=$(FLOW_BUILD)/$(FINAL).gds \
+	    -rd cells=$(FLOW_BUILD)/8_patch_cells.txt -rd png=$(FLOW_BUILD)/eco.png
 
 # Spare cell clusters, the unit around each and the farthest cell from one
 spare-map: final

@@ -91,3 +91,34 @@ to 25 minutes at 8 threads and 24 GB, so the route stage now takes the wires
 off every signal net and lays them again along their global routes, as the
 base was routed, while the 1,668 clock nets keep theirs. The retry on a
 missing access point stays as a guard.
+
+With every signal net laid again, detailed routing converged in eight
+passes (17,681 violations after the first, 0 after the last) in 58 minutes at
+26 GB, one attempt, against 16,434 and 59 minutes for the base's own route.
+The trim stage found four scan inputs under 3 ps of hold at FF and swapped
+four cells, and its extraction read +26.8 ps setup at SS and +3.1 ps hold at
+FF.
+
+First sign-off of the ECO layout
+================================
+
+``signoff run signoff/hge.toml`` on that layout passed 27 checks, among them
+frozen (7 of 7), equiv, rtl, gatesim, slack, clocks, drc, ir, power and the
+six faults that need no layout, and failed three with one cause::
+
+    fail opens: 122 of 54214 signal nets open: eco_07239_net (cull.c1_bypass_reg/QN on M1 at 40.457 79.416 um does not reach eco_52843/A), ...
+    SIGNOFF FAIL hge (not signed off): 27 passed; failed: routing, lvs, parasitics
+
+The 122 nets are the 47 that the patch stage created and the 75 spare tie
+nets. The incremental global route took up the nets that repair created in
+its own session, but none of those made by the patch stage in the session
+before, and the detailed router passes over a net without a global route
+without a message. The route stage now makes each such net again, under its
+name and with its pins, after the incremental route has begun, and stops if
+a patch net has no global route or a signal net has no wires. A trial of the
+stage up to the global route gave every one of the 195 patch nets a route.
+The release run repeated the whole flow with this stage (run record
+"Release 1.2").
+
+Figures of this layout, with the 122 nets unrouted, are not release figures
+and are not recorded.
