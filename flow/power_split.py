@@ -14,7 +14,7 @@ total_mw = figures["power_mw"]
 clock_mw = figures["clock_power_mw"]
 
 # Sign-off's own table of every instance, in watts
-groups = {"hold buffers": 0.0, "clock balance buffers": 0.0}
+groups = {"hold buffers": 0.0, "clock balance buffers": 0.0, "spare cells": 0.0, "patch cells": 0.0}
 counts = {name: 0 for name in groups}
 with open(f"{folder}/power/instances.tsv") as handle:
     for row in csv.DictReader(handle, delimiter="\t"):
@@ -23,6 +23,10 @@ with open(f"{folder}/power/instances.tsv") as handle:
             group = "hold buffers"
         elif name.startswith("clock_balance_"):
             group = "clock balance buffers"
+        elif name.startswith("spare_"):
+            group = "spare cells"
+        elif name.startswith("eco_") or name.endswith("bypass_reg"):
+            group = "patch cells"
         else:
             continue
         groups[group] += float(row["total_w"]) * 1e3
