@@ -10,7 +10,8 @@ Amaranth-HGE Integration Notes
 =================
 
 ``hge`` is one flat hard block on ASAP7 with ten ``fakeram_256x64`` macros and
-about 54,000 placed standard cells (53,548 in run record "Release 1.1"). The
+about 54,000 placed standard cells (54,182 in run record "Release 1.2", 575
+of them spare cells). The
 core runs on ``core_clk`` at 1.0 GHz and the register port on ``cfg_clk`` at
 200 MHz. Setup is signed off at SS (0.63 V, 100 C), and hold at SS and at FF
 (0.77 V, 0 C), in the functional mode (``func``) and the scan shift mode
@@ -271,19 +272,20 @@ figure is higher than that rule alone would give.
 
 The insertion delay of each clock, from its port to the mean arrival at its
 registers, is given in the table below (sign-off's report of run record
-"Release 1.1"). Both modes time the same trees, so the figures are
+"Release 1.2"). Both modes time the same trees, so the figures are
 equal in ``func`` and ``shift``.
 
 ========== ========== ========== ==========
 Clock      SS (ps)    TT (ps)    FF (ps)
 ========== ========== ========== ==========
-core_clk   314.5      230.0      182.3
-cfg_clk    317.3      229.2      178.1
+core_clk   315.5      230.7      182.9
+cfg_clk    318.1      229.8      178.6
 ========== ========== ========== ==========
 
-The ``core_clk`` registers spread over 44.2 ps at SS (299.1 to 343.3 ps). At
+The ``core_clk`` registers spread over 44.2 ps at SS (299.7 to 343.9 ps). At
 SS the registers on port paths lie within 26 ps of the mean for ``core_clk``
-and within 12 ps for ``cfg_clk``. The worst clock-pin slew is 41.4 ps at TT. The
+and within 12 ps for ``cfg_clk`` (release 1.1, whose tree the ECO keeps). The
+worst clock-pin slew is 41.0 ps at TT. The
 ten SRAM clock pins hang on the tree near the mean register arrival (the
 specification, section 6). Both clock ports are on the south edge (section 2).
 
@@ -299,20 +301,20 @@ its root by a chain of ``BUFx2`` cells to the mean register arrival of
 scan clock to the two ports with matched latency. The hold slack of the
 crossings bounds the mismatch, as given in the table below (shift-mode hold
 timing of the report stage, with extracted parasitics, in run record
-"Release 1.1").
+"Release 1.2").
 
 =================== ============================== ======== ======== ==========================
 Crossing            Worst endpoint                 Hold SS  Hold FF  Limit on the cfg_clk port
                                                    (ps)     (ps)
 =================== ============================== ======== ======== ==========================
-cfg_clk to core_clk ``regs.drop_flag_reg``         78.4     21.2     at most 21 ps earlier than
+cfg_clk to core_clk ``regs.drop_flag_reg``         92.5     26.5     at most 26 ps earlier than
                                                                      core_clk
-core_clk to cfg_clk ``cfg_port.cfg_rdata[16]_reg`` 19.5     11.4     at most 11 ps later than
+core_clk to cfg_clk ``cfg_port.cfg_rdata[16]_reg`` 19.9     11.8     at most 11 ps later than
                                                                      core_clk
 =================== ============================== ======== ======== ==========================
 
 The slacks already include the block's 8 ps hold uncertainty and 5% OCV. The
-scan clock must therefore reach ``cfg_clk`` between 21 ps before and 11 ps
+scan clock must therefore reach ``cfg_clk`` between 26 ps before and 11 ps
 after it reaches ``core_clk`` at FF, with the top level's variation on the
 two branches counted in. The timing models cannot check this, since the
 crossings lie inside the block, so it is checked at the top level with these
@@ -530,7 +532,7 @@ interface document, section 7).
 The SRAM macro has a typical-only timing view, which sign-off uses at SS and FF
 alike with its delays derated by 10% instead of the cells' 5%. The figures that
 rest on that view, or on the SRAM's assumed power, are estimates. They are
-given in the table below (run record "Release 1.1").
+given in the table below (run record "Release 1.2").
 
 ================================ ================================= ========================================
 Figure                           Value                             Basis
@@ -549,7 +551,7 @@ Static IR drop                   0.73% on VDD, 0.66% on VSS        the power abo
 
 No path of the port budgets or of the timing models passes through an SRAM,
 because every port is at least one register away from a macro. The worst
-setup path of that run (+31.1 ps at SS) runs from an input port to a
+setup path of that run (+31.2 ps at SS) runs from an input port to a
 register, and its worst hold path (+3.0 ps at FF) ends at a scan input. The
 SRAM inputs keep +3.7 ps at FF beyond 10 ps of margin on the macro's
 typical-only hold figure (the specification, section 10).
@@ -573,7 +575,7 @@ LEF                 unchanged: same size, pins and obstructions
 Netlist             four new scan flip-flops, the patch's gates and 575 spare cells; the
                     scan chains that took the new flops are one flop longer
 Liberty, SDC        same ports and constraints; the timing figures are those of run
-                    record "Release 1.2"
+                    record "Release 1.2", and the SDCs name other reference registers
 GDS, SPEF           the patched layout
 =================== =====================================================================
 

@@ -714,7 +714,8 @@ plan (run record "Scan ports by their chains"). With the clock branches
 balanced, hold repaired with delay cells and the chains grouped by clock
 gate, release 1.1 holds 53,548, of which 2,110 are hold cells, 7% over the
 plan (run record "Release 1.1"). The planned size of 50,000 is corrected to
-about 54,000 placed cells.
+about 54,000 placed cells. Release 1.2 adds 59 cells of its patch and 575
+spare cells (section 12), 54,182 in all (run record "Release 1.2").
 
 The plan's split by unit is close except for the interpolator, whose seven
 stages hold about 500 more flip-flops than the plan's four.
@@ -758,9 +759,13 @@ and are legalized into free space with every base cell locked.
 Each new register is a scan flip-flop. It takes the clock leaf and the scan
 enable net of the nearest register behind the same clock gate, and enters
 that register's chain just ahead of it. The route stage repairs slew and
-hold on the patch's nets only, with every other net held, and routes again
-the nets whose pins changed. Sign-off's equivalence check proves the patched
-netlist against the new netlist.
+hold on the patch's nets only, with every other net held, and routes the
+patch's nets globally. With the base wires kept, detailed routing stopped at
+scan inputs of nets that the patch never touched (DRT-1231), so every signal
+net is laid again along its global route while the clock nets keep their
+wires. Sign-off's equivalence check proves the patched netlist against the
+new netlist, and its frozen check holds ports, pins, pin order, outline,
+placement and clock tree to release 1.1's database.
 
 12.2 Spare cells
 ----------------
@@ -815,20 +820,32 @@ the logic (an SRAM clock buffer) lies 28.6 um from one.
 13 Known weaknesses
 ===================
 
-The final layout of release 1.1 meets every target, with the weaknesses in
-the table below (run record "Release 1.1" unless stated).
+The final layout of release 1.2 meets every target, with the weaknesses in
+the table below (run record "Release 1.2" unless stated).
 
 =========================== ================================================= ============
 Weakness                    Figure                                            Section
 =========================== ================================================= ============
+ECO routing                 every signal net was laid again along its global  12.1
+                            route (35,669 nets changed), not only the patch's
+                            nets, after detailed routing with the base wires
+                            kept stopped twice at scan inputs of untouched
+                            nets (run record "CONTROL.CULL_BYPASS as an ECO
+                            on release 1.1")
+CULL_BYPASS in traffic      no case can show whether a batch mixes the two    2.2
+                            values, since only batches that cull alike under
+                            both may pass during a write
 Register arrival spread     44.2 ps at SS over the 94 clock gates after the   6
                             ECO stage's clock trim; the tree stage's
-                            estimate of a group can be 17 ps off
-Cell count                  53,548 placed cells against the planned 50,000    11
+                            estimate of a group can be 17 ps off (run record
+                            "Clock tree from the gating")
+Cell count                  54,182 placed cells, 575 of them spare, against   11
+                            the planned 50,000
 SRAM view                   typical only, so SRAM timing, power and IR drop   7, 10
                             are estimates; FF hold at an SRAM input is
                             +3.7 ps beyond a 10 ps margin
 DRC coverage                sign-off's deck runs on 73 of the die's 361
-                            windows of 10 um; with twenty further draws, 270
-                            windows were checked, none over the stock rules
+                            windows of 10 um; the twenty further draws of
+                            release 1.1 (270 windows) were not repeated on
+                            the ECO layout
 =========================== ================================================= ============

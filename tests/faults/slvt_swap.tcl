@@ -10,7 +10,8 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    # Taps have no flavour, and the spare gates are dont_touch.
+    if {[$master getType] eq "CORE_WELLTAP" || [$inst isDoNotTouch]} {
         continue
     }
     if {[regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} {
