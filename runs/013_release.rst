@@ -94,10 +94,33 @@ four-state reset simulation, and the bypass rate run::
     FIGURE peak_cycles_per_sample 8.00
 
 ``make signoff`` therefore exited with 2. ``signoff run signoff/hge.toml
---record`` then renewed runs/signoff.csv from this build, and ``signoff run
-signoff/hge.toml --release`` followed on the same build:
+--record`` then renewed runs/signoff.csv from this build and passed every
+check::
 
-RELEASE_LINES
+    SIGNOFF PASS hge: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The first ``signoff run signoff/hge.toml --release`` on the same build
+caught eight of the nine faults, and one fault's build failed, which counts
+as no catch::
+
+    error slvt_share: the fault's build failed, which is no catch (...): [ERROR ODB-0368] Attempt to change master of dont_touch instance spare_24_xor2_1
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL hge (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+The fault's script swapped every LVT cell of the final database to SLVT, and
+the spare gates are dont_touch. It now leaves dont_touch cells alone
+(``819771c``, which changes only ``tests/faults/slvt_swap.tcl``). That file
+was taken into the release clone, no stage of the build reads it, and the
+release run was repeated on the same build:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 162 s
+    PASS  faults       9 of 9 items passed, 198 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hge: 31 passed; not applicable: antenna, rebuilt, levels
+
+A release leaves nothing open, and signoff/pending is empty.
 
 Frozen check
 ============

@@ -26,5 +26,5 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 010 Clock tree from the gating          ECO       +30.2  0      +3.0    0        0       8,133         spread 44.2 ps, 2,110 hold cells
 011 Release 1.1                         release   +31.1  0      +3.0    0        0       8,133         SIGNOFF PASS, 9 faults caught
 012 CONTROL.CULL_BYPASS as an ECO       sign-off  +27.6  0      +3.1    0        0       8,211         122 new nets unrouted
-013 Release 1.2                         release   +31.2  0      +3.0    0        0       8,211         RELEASE_NOTE
+013 Release 1.2                         release   +31.2  0      +3.0    0        0       8,211         SIGNOFF PASS, 9 faults caught
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

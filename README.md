@@ -22,7 +22,10 @@ failed, the record, which still held release 1.1's figures (excepted
 endpoints 348 against 346). Every one of the project's own checks passed.
 `signoff run signoff/hge.toml --record` then renewed runs/signoff.csv from
 that build, and `signoff run signoff/hge.toml --release` on the same build
-gave RELEASE_VERDICT (run record "Release 1.2" in runs/). The figures below
+gave SIGNOFF PASS with all nine planted faults caught, after the SLVT
+fault's build was made to leave the dont_touch spare gates alone (commit
+`819771c`, which changes only that test script). The block is **signed
+off** by that release run (run record "Release 1.2" in runs/). The figures below
 come from that build. Later commits change only documents, records, the
 picture and analysis scripts, which no stage of `make signoff` reads.
 
@@ -127,7 +130,9 @@ Open, and known weaknesses (signoff/pending is empty):
   compared the ECO layout with the figures of release 1.1 (excepted
   endpoints 348 against 346), since the record was not renewed before the
   release run. Every other check passed. The record was then renewed from
-  this build with `--record`, and `--release` passed on it.
+  this build with `--record`, and `--release` passed on it. The first
+  `--release` run failed because the SLVT fault's build stopped at a
+  dont_touch spare gate; the fixed script came from a later commit.
 - The bypass rate run is an extra bench, which sign-off leaves out at a
   release; `make own-checks` runs it. No case can show whether a batch mixes
   the old and new CULL_BYPASS across lanes, since a write's outcome is exact
