@@ -109,9 +109,11 @@ as no catch::
 
 The fault's script swapped every LVT cell of the final database to SLVT, and
 the spare gates are dont_touch. It now leaves dont_touch cells alone
-(``819771c``, which changes only ``tests/faults/slvt_swap.tcl``). That file
-was taken into the release clone, no stage of the build reads it, and the
-release run was repeated on the same build:
+(commit ``819771c``, which besides that script carries documents, this
+record's first draft and the renewed runs/signoff.csv). Only that script was
+taken into the release clone, whose runs/signoff.csv the record run had
+already renewed with the same figures. No stage of the build reads it, and
+the release run was repeated on the same build:
 
 ::
 

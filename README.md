@@ -23,8 +23,8 @@ endpoints 348 against 346). Every one of the project's own checks passed.
 `signoff run signoff/hge.toml --record` then renewed runs/signoff.csv from
 that build, and `signoff run signoff/hge.toml --release` on the same build
 gave SIGNOFF PASS with all nine planted faults caught, after the SLVT
-fault's build was made to leave the dont_touch spare gates alone (commit
-`819771c`, which changes only that test script). The block is **signed
+fault's build was made to leave the dont_touch spare gates alone (the
+script of commit `819771c`, taken alone into the release clone). The block is **signed
 off** by that release run (run record "Release 1.2" in runs/). The figures below
 come from that build. Later commits change only documents, records, the
 picture and analysis scripts, which no stage of `make signoff` reads.
