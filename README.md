@@ -26,8 +26,9 @@ gave SIGNOFF PASS with all nine planted faults caught, after the SLVT
 fault's build was made to leave the dont_touch spare gates alone (the
 script of commit `819771c`, taken alone into the release clone). The block is **signed
 off** by that release run (run record "Release 1.2" in runs/). The figures below
-come from that build. Later commits change only documents, records, the
-picture and analysis scripts, which no stage of `make signoff` reads.
+come from that build. Later commits add analysis targets and scripts (the
+ECO picture, the power split), fix the SLVT fault's script, and change
+documents and records; no stage of `make signoff` reads them.
 
 Releases are named by commit, and each builds from its own checkout with
 `make signoff`: release 1.1 is commit `91ad74f` (run record "Release 1.1")
