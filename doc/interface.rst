@@ -338,16 +338,17 @@ Address Name           Access Reset       Function
 0x34    RES5           RW     0           resolution of level 5
 0x38    RES6           RW     0           resolution of level 6
 0x3C    RES7           RW     0           resolution of level 7
-0x44    CONTROL        RW     0           bit 0 CULL_BYPASS: keep every present lane (3.1)
+0x44    CONTROL        RW     0           bit 0 CULL_BYPASS: keep every present lane (3.1);
+                                          bit 1 COUNT_HOLD: hold the five counters (6.3)
 ======= ============== ====== =========== ===========================================
 
 CONTROL, like RES0 to RES7, is reset by the register port reset only, and
-keeps its value through a core reset. Its bits 31 to 1 are not stored and
+keeps its value through a core reset. Its bits 31 to 2 are not stored and
 read 0.
 
 The counters are 32 bits wide and wrap. They are reset by the register port
 reset only. A counter read returns its value at some core cycle during the
-access.
+access. While CONTROL.COUNT_HOLD is 1 they keep their values (6.3).
 
 6.2 STATUS
 ----------
@@ -369,6 +370,35 @@ IDLE is 1 from the cycle after the last feature transfer of the traffic that
 was sent, or after the last load word has been written, whichever is later,
 and while the core or the register block is in reset.
 
+6.3 COUNT_HOLD
+--------------
+
+While CONTROL.COUNT_HOLD is 1, CANDIDATES, SURVIVORS, SAMPLES, BRICK_ERRORS
+and LOAD_DROPS keep their values: an event in those cycles is not counted,
+then or later. A driver that sets COUNT_HOLD, reads the five counters one
+access at a time and clears it again reads one consistent set of counts.
+
+- The write takes effect in one core cycle of its access, the same cycle in
+  which the core side raises its acknowledge, so the hold is in force for
+  every event that reaches a counter after ``cfg_ack`` rises for the write.
+  An event in flight during the access may be counted or not.
+- Counting resumes the same way: every event that reaches a counter after
+  ``cfg_ack`` rises for the write that clears COUNT_HOLD is counted. Events
+  that came while it was 1 are never counted afterwards.
+- STATUS.BRICK_ERROR, STATUS.LOAD_DROP, STATUS.IDLE and CULL_BYPASS are not
+  affected.
+- The register port reset clears the counters and COUNT_HOLD. A core reset
+  clears neither: the counters keep their values through it, held or not,
+  and a held count stays held.
+
+In core cycles: let edge W be the ``core_clk`` edge on which the write takes
+effect. A count made on edge W+1 or later follows the new value, one made
+on edge W or earlier the old one. An event is counted one or two edges
+after it happens: a feature transfer on edge E on edge E+1, a load to an
+unmapped address accepted on edge E on edge E+2, and a batch's candidates,
+survivors and brick-rule errors two edges after the batch leaves the cull.
+``cfg_ack`` rises at least one ``cfg_clk`` edge after edge W.
+
 7 Ordering and shared resources
 ===============================
 
@@ -389,6 +419,9 @@ Write of CONTROL while batches pass             a batch accepted after ``cfg_ack
                                                 for all four lanes
 Load and a feature-bank or fine-bank read in    the load takes the bank; the read waits one cycle and then
 the same cycle                                  reads, so no sample is lost or repeated
+Write of CONTROL.COUNT_HOLD while events pass   an event that reaches a counter after ``cfg_ack`` rises for
+                                                the write is held (1) or counted (0); an event during the
+                                                access may be counted or not
 W1C write and a STATUS event in one cycle       the bit stays set
 Register write and STATUS events during the     the write takes effect once, in one core cycle of the access;
 access                                          events after that cycle set the bit again

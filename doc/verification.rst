@@ -21,10 +21,9 @@ checks the port protocols, the registers and the throughput figures.
 ============
 
 The bench has the runs in the table below. Together they take under 40 s in
-Verilator. The last run reads its case from its own folder and is given to
-sign-off as an extra bench run, since the design description holds twelve
-runs at most. Sign-off leaves an extra bench out at a release, so ``make
-own-checks`` runs it as well.
+Verilator. The last three runs are given to sign-off as extra bench runs, since the
+design description holds twelve runs at most. Sign-off leaves an extra bench
+out at a release, so ``make own-checks`` runs them as well.
 
 =================================== ===================================================================
 Run                                 Content
@@ -54,6 +53,12 @@ test=control                        every present lane kept while CONTROL.CULL_B
                                     reset and cleared by a register port reset
 test=peak +cases=tests/cases/bypass as test=peak, with CULL_BYPASS = 1 and 100 full batches of
                                     workload rays that the grid would mostly cull
+test=hold                           CONTROL.COUNT_HOLD over whole frames (every counter's events pass,
+                                    counts stay, STATUS is set), counting again from the first event
+                                    after the clear, with CULL_BYPASS, and a write between two events
+                                    of each counter
+test=hold_reset                     core resets while held (counts and COUNT_HOLD kept, also in
+                                    mid-traffic), writes in traffic, register port resets while held
 =================================== ===================================================================
 
 3 Case files

@@ -23,6 +23,7 @@ STATUS_LOAD_DROP = 0x4
 STATUS_CORE_RESET = 0x8
 
 CONTROL_CULL_BYPASS = 0x1
+CONTROL_COUNT_HOLD = 0x2
 
 # Load map
 FEATURE_BASE = 0x000
@@ -302,6 +303,7 @@ class RegisterFile:
     def reset(self):
         self.resolution = [0] * 8
         self.cull_bypass = False
+        self.count_hold = False
         self.candidates = 0
         self.survivors = 0
         self.samples = 0
@@ -337,7 +339,8 @@ class RegisterFile:
         if address in REG_RES:
             return self.resolution[REG_RES.index(address)]
         if address == REG_CONTROL:
-            return CONTROL_CULL_BYPASS if self.cull_bypass else 0
+            return ((CONTROL_CULL_BYPASS if self.cull_bypass else 0)
+                    | (CONTROL_COUNT_HOLD if self.count_hold else 0))
         return 0
 
     def write(self, address, value):
@@ -350,17 +353,21 @@ class RegisterFile:
             self.resolution[REG_RES.index(address)] = value & 0xFFF
         elif address == REG_CONTROL:
             self.cull_bypass = bool(value & CONTROL_CULL_BYPASS)
+            self.count_hold = bool(value & CONTROL_COUNT_HOLD)
 
     def count(self, candidates=0, survivors=0, samples=0, brick_errors=0, load_drops=0):
+        # COUNT_HOLD stops the five counters; STATUS is set as before.
+        if brick_errors:
+            self.brick_error = True
+        if load_drops:
+            self.load_drop = True
+        if self.count_hold:
+            return
         self.candidates = (self.candidates + candidates) & MASK32
         self.survivors = (self.survivors + survivors) & MASK32
         self.samples = (self.samples + samples) & MASK32
         self.brick_errors = (self.brick_errors + brick_errors) & MASK32
         self.load_drops = (self.load_drops + load_drops) & MASK32
-        if brick_errors:
-            self.brick_error = True
-        if load_drops:
-            self.load_drop = True
 
 
 # ----------------------------------------------------------------------------

@@ -264,6 +264,7 @@ class Case:
         self.traffic_exact = True
         self.events_exact = True
         self.resolutions_exact = True
+        self.counts_exact = True
         self.stats = collections.Counter()
         self.section()
 
@@ -346,8 +347,13 @@ class Case:
         if address in hge.REG_RES and self.in_flight:
             assert value & 0xFFF == self.block.read(address), "resolution changes while samples are in flight"
         if address == hge.REG_CONTROL and self.bypass_sensitive:
-            assert value & hge.CONTROL_CULL_BYPASS == self.block.read(address), \
+            assert value & hge.CONTROL_CULL_BYPASS == self.block.read(address) & hge.CONTROL_CULL_BYPASS, \
                 "CULL_BYPASS changes while a batch that it decides is in flight"
+        # Events in flight when COUNT_HOLD changes may or may not be counted.
+        if (address == hge.REG_CONTROL and not self.drained
+                and bool(value & hge.CONTROL_COUNT_HOLD) != self.block.registers.count_hold):
+            self.counts_exact = False
+            self.stats["hold writes in traffic"] += 1
         self.block.write(address, value & MASK32)
         self.pipeline.gap(queue_model.REGISTER_ACCESS)
 
@@ -369,6 +375,8 @@ class Case:
             if not self.events_exact:
                 mask &= ~(value & W1C_BITS)
             return mask
+        if address in ALL_COUNTERS and not self.counts_exact:
+            return 0
         if address in TRAFFIC_COUNTERS:
             return MASK32 if self.traffic_exact else 0
         if address in EVENT_COUNTERS:
@@ -403,7 +411,8 @@ class Case:
         self.block.core_reset()
         self.pipeline.flush()
         self.pipeline.gap(length + queue_model.READY_AFTER_RESET)
-        if self.in_flight:
+        # Candidates in flight are lost uncounted, unless COUNT_HOLD stops the counts anyway.
+        if self.in_flight and not self.block.registers.count_hold:
             self.traffic_exact = False
         self.drained = True
         self.in_flight = False
@@ -419,6 +428,7 @@ class Case:
         self.traffic_exact = True
         self.events_exact = True
         self.resolutions_exact = True
+        self.counts_exact = True
         self.drained = True
         self.in_flight = False
         self.bypass_sensitive = False
@@ -1503,12 +1513,211 @@ def case_bypass_peak():
 
 
 # ----------------------------------------------------------------------------
+# hold and hold_reset
+# ----------------------------------------------------------------------------
+
+HOLD = hge.CONTROL_COUNT_HOLD
+UNMAPPED_LOADS = (0xA08, 0xBFC, 0xFFF)
+
+
+def counter_values(case):
+    return [case.block.read(address) for address in ALL_COUNTERS]
+
+
+def broken_batch(case, grid, generator):
+    """Lanes in set cells of two occupied bricks of one parity, which breaks the two-brick rule."""
+    cells = occupied_cells(grid)
+    pairs = [(first, second) for first in sorted(cells) for second in sorted(cells)
+             if first < second and hge.brick_parity(first) == hge.brick_parity(second)]
+    bricks = list(generator.choice(pairs))
+    chosen = bricks + [generator.choice(bricks) for _ in range(2)]
+    generator.shuffle(chosen)
+    result = case.batch(case.lanes([point_in_cell(generator, generator.choice(cells[brick])) for brick in chosen]))
+    assert result[0].errors
+    return result
+
+
+def hold_frame(case, rays, grid, generator):
+    """One frame: rays with survivors, broken batches, traffic and unmapped loads."""
+    for points in ray_batches(rays):
+        case.batch([case.lane(point) for point in points])
+    for _ in range(3):
+        broken_batch(case, grid, generator)
+    legal_traffic(case, grid, 12)
+    for address in UNMAPPED_LOADS:
+        case.load(address, generator.getrandbits(64))
+
+
+def hold_setup(name, seed):
+    case = Case(name, seed, broken_batches=True)
+    rays, grid, _, plan_generator = workload_plan(2000 + seed, CONTROL_RAYS)
+    case.load_tables(feature_tables(plan_generator), grid)
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    return case, rays, grid
+
+
+def held_read(case, before):
+    case.read_counters()
+    assert counter_values(case) == before, "a held counter moved"
+
+
+def case_hold():
+    case, rays, grid = hold_setup("hold", 14)
+    generator = case.random
+    tally = collections.Counter()
+
+    # a counted frame
+    case.read(hge.REG_CONTROL)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.read_counters()
+    case.read(hge.REG_STATUS)
+    case.write(hge.REG_STATUS, W1C_BITS)
+
+    # a held frame: every counter's events pass, the counts stay, STATUS is set
+    case.section()
+    case.write(hge.REG_CONTROL, HOLD)
+    case.read(hge.REG_CONTROL)
+    before = counter_values(case)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    held_read(case, before)
+    case.read(hge.REG_STATUS)
+    assert case.block.read(hge.REG_STATUS) == hge.STATUS_IDLE | W1C_BITS
+    case.write(hge.REG_STATUS, W1C_BITS)
+
+    # cleared: the next frame is counted from its first event
+    case.section()
+    case.write(hge.REG_CONTROL, 0)
+    case.read(hge.REG_CONTROL)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.read_counters()
+    assert all(after > was for after, was in zip(counter_values(case), before))
+
+    # both CONTROL bits: the bypass acts while the counts are held
+    case.section()
+    case.write(hge.REG_CONTROL, 0xFFFFFFFF)
+    case.read(hge.REG_CONTROL)
+    before = counter_values(case)
+    for result, _ in mixed_traffic(case, grid, 8):
+        assert result.survivors == result.present
+    case.drain()
+    held_read(case, before)
+    case.write(hge.REG_CONTROL, hge.CONTROL_CULL_BYPASS)
+    case.read(hge.REG_CONTROL)
+    mixed_traffic(case, grid, 8)
+    case.drain()
+    case.read_counters()
+    case.write(hge.REG_CONTROL, 0)
+
+    # a write of COUNT_HOLD between two events of each counter: the first is
+    # counted, the second not, and the third after the clear again
+    case.section()
+    events = {
+        "candidates, survivors and samples": lambda: case.batch([case.lane(point) for point in rays[0]["points"][:4]]),
+        "brick errors": lambda: broken_batch(case, grid, generator),
+        "load drops": lambda: case.load(generator.choice(UNMAPPED_LOADS), generator.getrandbits(64)),
+        "candidates only": lambda: mixed_batch(case, grid),
+    }
+    for name, event in events.items():
+        for value in (HOLD, HOLD | hge.CONTROL_CULL_BYPASS):
+            event()
+            case.drain()
+            case.read_counters()
+            case.write(hge.REG_CONTROL, value)
+            before = counter_values(case)
+            event()
+            case.drain()
+            held_read(case, before)
+            case.write(hge.REG_CONTROL, value & ~HOLD)
+            event()
+            case.drain()
+            case.read_counters()
+            tally["held events of " + name] += 1
+            case.write(hge.REG_CONTROL, 0)
+        case.write(hge.REG_STATUS, W1C_BITS)
+    case.read(hge.REG_STATUS)
+    case.read(hge.REG_CONTROL)
+    case.stats.update(tally)
+    return case
+
+
+def case_hold_reset():
+    case, rays, grid = hold_setup("hold_reset", 15)
+    generator = case.random
+
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.read_counters()
+
+    # a core reset while held and idle keeps COUNT_HOLD and the counts
+    case.write(hge.REG_CONTROL, HOLD)
+    before = counter_values(case)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.core_reset(2)
+    case.read(hge.REG_CONTROL)
+    held_read(case, before)
+    case.load_coarse(grid)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    held_read(case, before)
+
+    # a core reset while held in mid-traffic: the lost events were never counted
+    hold_frame(case, rays, grid, generator)
+    assert case.in_flight
+    case.core_reset(3)
+    case.read(hge.REG_CONTROL)
+    held_read(case, before)
+    case.load_coarse(grid)
+    case.drain()
+    case.write(hge.REG_CONTROL, 0)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.read_counters()
+    assert case.traffic_exact and case.counts_exact, (case.traffic_exact, case.counts_exact, case.events_exact)
+
+    # COUNT_HOLD written while events are in flight: counts are inexact until
+    # a register port reset, which clears the counters and COUNT_HOLD
+    for value in (HOLD, 0, HOLD, 0xFFFFFFFE):
+        legal_traffic(case, grid, 10)
+        case.write(hge.REG_CONTROL, value)
+        legal_traffic(case, grid, 10)
+        case.drain()
+        case.read_counters()
+    case.read(hge.REG_CONTROL)
+    assert not case.counts_exact
+    case.cfg_reset(2)
+    case.read(hge.REG_CONTROL)
+    case.read_counters()
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.read_counters()
+    assert all(counter_values(case))
+
+    # a register port reset while held in mid-traffic
+    case.write(hge.REG_CONTROL, HOLD)
+    hold_frame(case, rays, grid, generator)
+    case.cfg_reset(3)
+    case.read(hge.REG_CONTROL)
+    case.read_counters()
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    hold_frame(case, rays, grid, generator)
+    case.drain()
+    case.read_counters()
+    case.read(hge.REG_STATUS)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 BUILDERS = (case_workload, case_peak, case_random, case_levels, case_numeric, case_loads,
             case_brick, case_registers, case_reset_core, case_reset_cfg, case_reset_both,
-            case_control, case_bypass_peak)
+            case_control, case_bypass_peak, case_hold, case_hold_reset)
 
 
 def main():

@@ -253,9 +253,11 @@ def control_register():
     block = hge.Block()
     assert block.read(hge.REG_CONTROL) == 0
     block.write(hge.REG_CONTROL, 0xFFFFFFFF)
-    assert block.read(hge.REG_CONTROL) == hge.CONTROL_CULL_BYPASS
-    block.write(hge.REG_CONTROL, 0xFFFFFFFE)
+    assert block.read(hge.REG_CONTROL) == hge.CONTROL_CULL_BYPASS | hge.CONTROL_COUNT_HOLD
+    block.write(hge.REG_CONTROL, 0xFFFFFFFC)
     assert block.read(hge.REG_CONTROL) == 0
+    block.write(hge.REG_CONTROL, 0xFFFFFFFE)
+    assert block.read(hge.REG_CONTROL) == hge.CONTROL_COUNT_HOLD
     block.write(hge.REG_CONTROL, 1)
     block.write(0x40, 0)
     block.write(0x48, 0)
@@ -264,6 +266,31 @@ def control_register():
     assert block.read(hge.REG_CONTROL) == 1
     block.cfg_reset()
     assert block.read(hge.REG_CONTROL) == 0
+
+
+@check
+def count_hold():
+    block = full_block()
+    block.load(0xA08, 1)
+    assert block.read(hge.REG_LOAD_DROPS) == 1
+    block.write(hge.REG_CONTROL, hge.CONTROL_COUNT_HOLD)
+    block.load(0xA08, 1)
+    block.write(hge.REG_STATUS, hge.STATUS_LOAD_DROP)
+    block.load(0xB00, 1)
+    assert block.read(hge.REG_LOAD_DROPS) == 1
+    assert block.read(hge.REG_STATUS) & hge.STATUS_LOAD_DROP
+    block.core_reset()
+    assert block.read(hge.REG_CONTROL) == hge.CONTROL_COUNT_HOLD
+    block.load(0xA08, 1)
+    assert block.read(hge.REG_LOAD_DROPS) == 1
+    block.write(hge.REG_CONTROL, 0)
+    block.load(0xA08, 1)
+    assert block.read(hge.REG_LOAD_DROPS) == 2
+    block.write(hge.REG_CONTROL, hge.CONTROL_COUNT_HOLD)
+    block.cfg_reset()
+    assert block.read(hge.REG_CONTROL) == 0 and block.read(hge.REG_LOAD_DROPS) == 0
+    block.load(0xA08, 1)
+    assert block.read(hge.REG_LOAD_DROPS) == 1
 
 
 @check
