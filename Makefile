@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco base cones patch reroute trim final report views \
+.PHONY: all synth floorplan pdn scan place cts route eco base base-netlist spares rewire metal final13 final report views \
         eco-rtl base-check eco-picture hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -55,12 +55,14 @@ export PLACE_DENSITY
 ROUTE_THREADS    ?= 8
 export ROUTE_THREADS
 
-# Release 1.2 is an ECO on the final layout of release 1.1, which is rebuilt
-# from its own commit in a tree and build folder of its own.
-BASE_COMMIT ?= 91ad74f
+# Release 1.3 is a metal-only ECO on the final layout of release 1.2, which
+# is rebuilt from its own commit in a tree and build folder of its own; that
+# tree in turn rebuilds release 1.1 from its commit.
+BASE_COMMIT ?= 6bbf917
 BASE_DIR    ?= build/base
 BASE_BUILD  := $(BASE_DIR)/flow
-FINAL       ?= 9_eco
+BASE_FINAL  := $(BASE_BUILD)/9_eco
+FINAL       ?= 11_eco
 export FINAL
 
 # ============================================================================
@@ -80,12 +82,16 @@ INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BU
 INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
                    $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
-INPUTS_cones     = flow/eco_cones.py $(BASE_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.v
-INPUTS_patch     = flow/kit.tcl flow/eco_patch.tcl $(FLOW_BUILD)/8_patch.json $(BASE_BUILD)/7_eco.odb
-INPUTS_reroute   = flow/kit.tcl flow/corners.tcl flow/eco_route.tcl $(SDC) $(FLOW_BUILD)/8_patch.odb
-INPUTS_trim      = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
-                   $(FLOW_BUILD)/8_final.odb
-INPUTS_gds_eco   = flow/gds.py $(FLOW_BUILD)/9_eco.def
+INPUTS_basenet   = flow/kit.tcl flow/base_netlist.tcl $(BASE_FINAL).odb
+INPUTS_spares    = flow/eco_spares.py flow/eco_cones.py eco/count_hold.json $(FLOW_BUILD)/10_base.v \
+                   $(FLOW_BUILD)/1_synth.v
+INPUTS_rewire    = flow/kit.tcl flow/eco_rewire.tcl $(FLOW_BUILD)/10_patch.json $(BASE_FINAL).odb
+INPUTS_metal     = flow/kit.tcl flow/eco_route13.sh flow/eco_metal.tcl flow/eco_splice.py flow/eco_splice.tcl \
+                   flow/eco_drc_box.tcl flow/eco_markers.py $(FLOW_BUILD)/10_rewire.odb \
+                   $(FLOW_BUILD)/10_rewire.def $(FLOW_BUILD)/10_changed_nets.txt $(BASE_FINAL).odb
+INPUTS_final13   = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco_final13.tcl $(SDC) \
+                   $(FLOW_BUILD)/10_route.odb
+INPUTS_gds_eco   = flow/gds.py $(FLOW_BUILD)/11_eco.def
 INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl flow/pins.tcl constraints/hge_func.sdc \
                    constraints/hge_shift.sdc $(FLOW_BUILD)/$(FINAL).odb
 
@@ -98,10 +104,11 @@ SETTINGS_cts       =
 SETTINGS_route     = $(ROUTE_THREADS)
 SETTINGS_eco       =
 SETTINGS_gds       =
-SETTINGS_cones     =
-SETTINGS_patch     =
-SETTINGS_reroute   = $(ROUTE_THREADS)
-SETTINGS_trim      =
+SETTINGS_basenet   =
+SETTINGS_spares    =
+SETTINGS_rewire    =
+SETTINGS_metal     = $(ROUTE_THREADS)
+SETTINGS_final13   =
 SETTINGS_gds_eco   =
 SETTINGS_report    = $(FINAL)
 
@@ -125,11 +132,12 @@ place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 route:     $(FLOW_BUILD)/6_final.odb
 eco:       $(FLOW_BUILD)/7_eco.odb
-cones:     $(FLOW_BUILD)/8_patch.json
-patch:     $(FLOW_BUILD)/8_patch.odb
-reroute:   $(FLOW_BUILD)/8_final.odb
-trim:      $(FLOW_BUILD)/9_eco.odb
-final:     $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco.gds
+base-netlist: $(FLOW_BUILD)/10_base.v
+spares:    $(FLOW_BUILD)/10_patch.json
+rewire:    $(FLOW_BUILD)/10_rewire.odb
+metal:     $(FLOW_BUILD)/10_route.odb
+final13:   $(FLOW_BUILD)/11_eco.odb
+final:     $(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.gds
 report:    $(FLOW_BUILD)/final_summary.txt
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
@@ -162,11 +170,12 @@ $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp
 	    -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds.log
 
 # ============================================================================
-# Release 1.2 stages
+# Release 1.3 stages
 # ============================================================================
 
 # The base is rebuilt by its own Makefile in a clean environment, so that no
-# setting of this tree reaches it; its stamps decide what runs.
+# setting of this tree reaches it; its stamps decide what runs. GIT_DIR lets
+# the base tree, which is no repository, take release 1.1 from this one.
 base:
 	@mkdir -p $(BASE_DIR)
 	@commit=$$(git rev-parse --verify $(BASE_COMMIT)^{commit}); \
@@ -175,45 +184,54 @@ base:
 	    git archive $$commit | tar -x -C $(BASE_DIR)/src && \
 	    echo $$commit > $(BASE_DIR)/src/.commit; \
 	fi
-	cd $(BASE_DIR)/src && env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" \
+	gitdir=$$(git rev-parse --absolute-git-dir) && cd $(BASE_DIR)/src && \
+	    env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" GIT_DIR="$$gitdir" \
 	    $(MAKE) final FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(BASE_BUILD)) THREADS=4 ROUTE_THREADS=8
 
-$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/7_eco.odb $(BASE_BUILD)/7_eco.gds: base
+$(BASE_FINAL).odb $(BASE_FINAL).gds: base
 
-# The rebuilt base must be release 1.1's layout: its GDS is compared with the
-# recorded digest, time stamps left out.
+# The rebuilt base must be release 1.2's layout, and the base inside it
+# release 1.1's: each GDS is compared with its recorded digest, time stamps
+# left out.
 base-check: base
-	python3 flow/gds_digest.py $(BASE_BUILD)/7_eco.gds runs/release_1.1_gds.sha256
+	python3 flow/gds_digest.py $(BASE_FINAL).gds runs/release_1.2_gds.sha256
+	python3 flow/gds_digest.py $(BASE_DIR)/src/$(BASE_DIR)/flow/7_eco.gds runs/release_1.1_gds.sha256
 
-# The RTL change of the ECO, applied to a copy of the frozen RTL, must give
-# the RTL of this tree.
+# The RTL change of the ECO, applied to a copy of release 1.2's RTL, must
+# give the RTL of this tree.
 eco-rtl:
 	rm -rf build/eco_rtl && mkdir -p build/eco_rtl
 	git archive $(BASE_COMMIT) rtl | tar -x -C build/eco_rtl
-	patch -p1 -s -d build/eco_rtl < eco/cull_bypass.patch
+	patch -p1 -s -d build/eco_rtl < eco/count_hold.patch
 	diff -r build/eco_rtl/rtl rtl
-	@echo "eco-rtl: frozen RTL with eco/cull_bypass.patch equals rtl/"
+	@echo "eco-rtl: release 1.2's RTL with eco/count_hold.patch equals rtl/"
 
-$(FLOW_BUILD)/8_patch.json: $(FLOW_BUILD)/cones.stamp
-	python3 flow/eco_cones.py $(BASE_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.v $@ \
-	    --library $(FLOW_HOME)/platforms/asap7/lib/NLDM | tee $(FLOW_BUILD)/cones.log
+# Netlist of the base layout, for the signatures
+$(FLOW_BUILD)/10_base.v: $(FLOW_BUILD)/basenet.stamp
+	env ECO_BASE=$(BASE_FINAL).odb $(OPENROAD) -log $(FLOW_BUILD)/basenet.log flow/base_netlist.tcl
 
-$(FLOW_BUILD)/8_patch.odb: $(FLOW_BUILD)/patch.stamp
-	$(call MEASURE,patch) env ECO_BASE=$(BASE_BUILD)/7_eco.odb \
-	    $(OPENROAD) -log $(FLOW_BUILD)/patch.log flow/eco_patch.tcl
+# The patch from the recipe: ends, base nets and the signature check
+$(FLOW_BUILD)/10_patch.json: $(FLOW_BUILD)/spares.stamp
+	python3 flow/eco_spares.py $(FLOW_BUILD)/10_base.v $(FLOW_BUILD)/1_synth.v eco/count_hold.json $@ \
+	    --library $(FLOW_HOME)/platforms/asap7/lib/NLDM | tee $(FLOW_BUILD)/spares.log
 
-$(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def &: $(FLOW_BUILD)/reroute.stamp
-	$(call MEASURE,reroute) $(OPENROAD) -log $(FLOW_BUILD)/reroute.log flow/eco_route.tcl
+# Spares connected in place of their ties; the changed nets lose their wires
+$(FLOW_BUILD)/10_rewire.odb $(FLOW_BUILD)/10_rewire.def $(FLOW_BUILD)/10_changed_nets.txt &: $(FLOW_BUILD)/rewire.stamp
+	$(call MEASURE,rewire) env ECO_BASE=$(BASE_FINAL).odb \
+	    $(OPENROAD) -log $(FLOW_BUILD)/rewire.log flow/eco_rewire.tcl
 
-$(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco.def &: $(FLOW_BUILD)/trim.stamp
-	$(call MEASURE,extract_eco) env ECO_IN=8_final \
+# Only the changed nets are routed, on M1 to M4, with every other wire held
+$(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.def $(FLOW_BUILD)/10_scan_chains.txt &: $(FLOW_BUILD)/metal.stamp
+	$(call MEASURE,metal) env ECO_BASE=$(BASE_FINAL).odb flow/eco_route13.sh | tee $(FLOW_BUILD)/metal.log
+
+$(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.def &: $(FLOW_BUILD)/final13.stamp
+	$(call MEASURE,extract_eco) env ECO_IN=10_route \
 	    $(OPENROAD) -log $(FLOW_BUILD)/extract_eco.log flow/extract.tcl
-	$(call MEASURE,trim) env ECO_IN=8_final ECO_OUT=9_eco \
-	    $(OPENROAD) -log $(FLOW_BUILD)/trim.log flow/eco.tcl
+	$(call MEASURE,final13) $(OPENROAD) -log $(FLOW_BUILD)/final13.log flow/eco_final13.tcl
 
-$(FLOW_BUILD)/9_eco.gds: $(FLOW_BUILD)/gds_eco.stamp
+$(FLOW_BUILD)/11_eco.gds: $(FLOW_BUILD)/gds_eco.stamp
 	$(call MEASURE,gds_eco) $(KLAYOUT) -r flow/gds.py \
-	    -rd def_file=$(FLOW_BUILD)/9_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds_eco.log
+	    -rd def_file=$(FLOW_BUILD)/11_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds_eco.log
 
 $(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
 	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
@@ -242,7 +260,7 @@ hold-sinks: final
 
 # Hold buffers of a database by insertion number, which shows each buffer
 # that repair inserted and took out again
-HOLD_NUMBERS_DB ?= $(BASE_BUILD)/6_cts.odb
+HOLD_NUMBERS_DB ?= $(BASE_DIR)/src/$(BASE_DIR)/flow/6_cts.odb
 
 hold-numbers:
 	HOLD_DB=$(HOLD_NUMBERS_DB) $(OPENROAD) -log $(FLOW_BUILD)/hold_numbers.log flow/hold_numbers.tcl
@@ -250,7 +268,7 @@ hold-numbers:
 # Layout picture with the spare cells and the patch's cells marked
 eco-picture: final
 	$(KLAYOUT) -r flow/eco_picture.py -rd gds=$(FLOW_BUILD)/$(FINAL).gds \
-	    -rd cells=$(FLOW_BUILD)/8_patch_cells.txt -rd png=$(FLOW_BUILD)/eco.png
+	    -rd cells=$(FLOW_BUILD)/10_patch_cells.txt -rd png=$(FLOW_BUILD)/eco.png
 
 # Spare cell clusters, the unit around each and the farthest cell from one
 spare-map: final
@@ -286,7 +304,8 @@ SIGNOFF      := signoff run signoff/hge.toml
 PLACED_DB    ?= $(FLOW_BUILD)/5_place.odb
 export PLACED_DB
 
-.PHONY: ci function-check floorplan-check early-check latency-check vt-check scan-shift scan-shift-fail xreset
+.PHONY: ci function-check floorplan-check early-check latency-check vt-check scan-shift scan-shift-fail xreset \
+        hold-mutants
 
 # Bench, coverage and mutants on the RTL
 function-check:
@@ -320,12 +339,20 @@ scan-shift: place
 scan-shift-fail: place
 	SCAN_DB=$(PLACED_DB) flow/scan_shift_fail.sh
 
+# Mutants of the COUNT_HOLD lines against the bench, and the check's own
+# failure on a mutated RTL
+hold-mutants:
+	python3 tests/hold/mutants.py
+	python3 tests/hold/mutants.py --keep-rtl hold_ignored --build build/hold_mutants_bad \
+	    > build/hold_mutants_bad.log 2>&1 || true
+	grep "hold mutants: FAIL the RTL fails" build/hold_mutants_bad.log
+
 # Four-state simulation: no control output unknown after the resets
 xreset:
 	tests/xreset/xreset.sh
 	tests/xreset/xreset_fail.sh
 
-ci: function-check latency-check xreset floorplan-check vt-check scan-shift early-check
+ci: function-check hold-mutants latency-check xreset floorplan-check vt-check scan-shift early-check
 	@echo "ci: function, latency, floorplan, Vt and early checks passed"
 
 # ============================================================================
@@ -333,7 +360,7 @@ ci: function-check latency-check xreset floorplan-check vt-check scan-shift earl
 # ============================================================================
 
 FINAL_DB     ?= $(FLOW_BUILD)/$(FINAL).odb
-FINAL_CHAINS ?= $(FLOW_BUILD)/8_scan_chains.txt
+FINAL_CHAINS ?= $(FLOW_BUILD)/10_scan_chains.txt
 
 .PHONY: signoff own-checks
 
@@ -346,6 +373,9 @@ own-checks: final base-check
 	tests/latency/run.sh
 	tests/xreset/xreset.sh
 	$(MAKE) bench-one TEST=peak BENCH_ARGS=+cases=tests/cases/bypass BENCH_BUILD=build/tb_bypass
+	$(MAKE) bench-one TEST=hold BENCH_BUILD=build/tb_hold
+	$(MAKE) bench-one TEST=hold_reset BENCH_BUILD=build/tb_hold
+	$(MAKE) hold-mutants
 
 # Every level from a clean checkout to GDS and the hand-off views, the
 # command, then the own checks; the own checks run even when the command

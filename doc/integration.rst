@@ -585,3 +585,34 @@ than about 26 um from a register of any unit. The specification, section
 from the final layout. Their inputs are tied, the gates are dont_touch and
 the flip-flops have their clock tied low, so they draw leakage only. A later
 fix in metal only connects a spare in place of its tie.
+
+11 Changes in release 1.3
+=========================
+
+Release 1.3 is a metal-only ECO on the layout of release 1.2: no cell is
+added, removed, moved or resized, so the placement, the cell masks, the LEF
+and the power grid are those of 1.2. What the SoC team sees is listed in the
+table below.
+
+=================== =====================================================================
+Item                Change
+=================== =====================================================================
+Register map        CONTROL bit 1 COUNT_HOLD, RW, reset 0 by the register port reset.
+                    While it is 1 the five counters keep their values; an event that
+                    reaches a counter after ``cfg_ack`` rises for the write is held (1)
+                    or counted (0) (interface, sections 6.1, 6.3 and 7). Software that
+                    writes only 0 or 1 to CONTROL sees release 1.2's behaviour.
+LEF                 unchanged: same size, pins and obstructions
+Netlist             14 spare cells of cluster 4 (beside the register block) connected
+                    in place of their ties, one of them a scan flip-flop on a core_clk
+                    leaf; one scan chain is one flop longer
+Masks               only the metal and via layers that the patch's routes use change;
+                    run record "Release 1.3" names them and the nets that changed
+Liberty, SDC        same ports and constraints; the timing figures are those of run
+                    record "Release 1.3"
+GDS, SPEF           the patched layout
+=================== =====================================================================
+
+Spare cells left after this fix: 561 of 575. Cluster 4 keeps one SDFHx1,
+one AOI22x1, two OAI22x1, one XOR2x1 and one NAND2x1, and the other 24
+clusters are whole (specification, section 13.1).

@@ -234,6 +234,20 @@ to reach ``cfg_ack``, so every batch accepted after ``cfg_ack`` rises enters
 C1 after the write and uses the new value. A batch accepted earlier can wait
 in C0 or the skid register during the write and take either value.
 
+CONTROL.COUNT_HOLD (release 1.3) is held in ``regs.count_hold``, written on
+the same edge. Each counter's clock gate takes the enable ``reset |
+(event & ~count_hold)``, so a count made on the edge after the write follows
+the new value and an event that comes while the bit is 1 is dropped, not
+delayed. The events are registered once before counting (above), so a
+feature transfer on edge E is counted on edge E+1 and a dropped load, whose
+flag the load unit registers too, on edge E+2. Both lie after the write's
+edge once ``cfg_ack`` has risen, which gives the interface's rule (interface,
+section 6.3). The change request asked that a core reset still clear the
+counters; in this block only the register port reset ever has (interface,
+section 5.1, held by the locked cases ``reset_core`` and ``reset_both``), so
+a core reset keeps both the counts and COUNT_HOLD, and the register port
+reset clears both.
+
 3 Unit interfaces
 =================
 
@@ -817,8 +831,102 @@ rows, and "SRAM row" marks those with no register within 20 um. Every unit
 has a cluster within 26 um of each of its registers, and the farthest cell of
 the logic (an SRAM clock buffer) lies 28.6 um from one.
 
-13 Known weaknesses
-===================
+13 Engineering change of release 1.3
+====================================
+
+Release 1.3 adds CONTROL.COUNT_HOLD (interface, sections 6.1 and 6.3) as a
+metal-only ECO on the final layout of release 1.2: no cell is added,
+removed, moved or resized, fillers included, and only nets whose pins change
+get new wires, on M1 to M4 and the vias between them. The RTL change is
+recorded against release 1.2's RTL in ``eco/count_hold.patch``, and ``make
+eco-rtl`` applies it to a copy of that RTL and compares the result with
+``rtl/``. ``make base`` rebuilds release 1.2 from commit ``6bbf917`` in a tree
+of its own (which rebuilds release 1.1 from ``91ad74f`` in turn), and ``make
+base-check`` compares both GDS files with their recorded digests.
+
+13.1 Patch
+----------
+
+The change is small enough to write by hand, so the patch is a recipe
+(``eco/count_hold.json``) that gives each spare cell its function, and
+``flow/eco_spares.py`` checks it with the signature method of section 12.1.
+It lists the ends, the inputs whose signature differs between the netlist of
+the base layout and the new netlist: the new register, the enables of the
+five counters' clock gates (three nets, since the three batch counters share
+one) and bit 1 of the read data. It fails unless the recipe rewires exactly
+those ends and the patched base then gives every register, macro and clock
+gate input of the new netlist its signature. For each input that the recipe
+takes from the base by function, it lists every base net of that signature,
+and the rewire stage takes the one whose driver is nearest. Random patterns
+can't see rare events such as the 0x44 decode, so sign-off's equivalence
+check is the proof.
+
+The spares of cluster 4 (section 12.2), beside the register block, carry the
+whole patch:
+
+================= ============ ================================================
+Function          Spare        Connection
+================= ============ ================================================
+COUNT_HOLD        SDFHx1       D from the next state, QN the held value
+                               inverted; ungated leaf, scan enable and chain
+                               place of its nearest register
+count_hold        INVx2        the true value from QN
+control_write     INVx2        the write strobe of CONTROL from the inverted
+                               strobe that the release 1.2 patch made
+hold_select       AOI22x1      inverted select of write data bit 1 or the value
+hold_select_n     INVx2        the select
+hold_next         NOR2x1       the select, cleared by the register port reset
+batch_enable      AO22x1       enable of the batch counters' gate, and with
+                               COUNT_HOLD clear or the reset set (B2 tied high)
+count_keep        NAND2x1      COUNT_HOLD clear or the reset set
+sample_enable     NAND2x1 and  enable of the SAMPLES gate, and with count_keep
+                  NOR2x1       (the NOR2 as an inverter)
+drop_enable       NAND2x1 and  the same for LOAD_DROPS
+                  NOR2x1
+control_read      XOR2x1       the 0x44 read decode, as the difference of the
+                               two inputs of the release 1.2 read select
+read_bit1         AO22x1       bit 1 of the read data: old value, or
+                               COUNT_HOLD at 0x44 (B2 tied high)
+================= ============ ================================================
+
+The cluster holds two AO22 cells, which take the read and the batch enable;
+the other two enables are NAND2 and NOR2 pairs, so that every spare comes
+from the one cluster. The old enable drivers stay in use as inputs of the
+new ones. Used spares lose dont_touch; the rest of the 575, and the tie nets,
+keep it. Cluster 4 has one SDFHx1, one AOI22x1, two OAI22x1, one XOR2x1, one
+NAND2x1 and its ties left, and the other 24 clusters are whole.
+
+13.2 Route
+----------
+
+Release 1.2's ECO laid every signal net again after the router stopped at
+scan inputs of untouched nets that had no access point (DRT-1231). That can't
+arise here: the route stage holds every net that keeps its pins as special
+wiring of its own shapes, in a scratch session read from the rewired DEF, so
+the router sees fixed metal there, has no pin of those nets to reach and no
+wire of them to move. It routes the changed nets globally and in detail with
+M4 as the top layer and writes their wires, code by code, for
+``flow/eco_splice.py``, which encodes them into the rewired database, where
+every other wire is still release 1.2's.
+
+The router holds a new wire to spacing rules against a special wire but not
+to the corner spacing of the special wire's own corners. The splice check
+therefore runs the router's rule check on the spliced database over the
+patch's area and compares every marker with the base's over the same area:
+a marker that names a changed net sends the neighbour that it names back to
+the next round unheld, as a regular net that the router holds to every rule
+and may move (``flow/eco_route13.sh``, five rounds at most).
+
+The changed nets are the patch's new nets, the nets that gain or lose a pin
+(the old enables, the read data input, the inputs that the spares take, the
+scan enable net and scan input net at the new register, and the clock leaf),
+and the three tie nets of cluster 4. The clock leaf
+``clknet_4_10__leaf_core_clk_regs`` is the nearest ungated leaf to the flop
+whose wires lie on M1 to M3, so that routing it again leaves the upper layers
+alone.
+
+14 Known weaknesses
+==================
 
 The final layout of release 1.2 meets every target, with the weaknesses in
 the table below (run record "Release 1.2" unless stated).

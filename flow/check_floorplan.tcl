@@ -417,7 +417,8 @@ proc check_design {} {
     # Scan
     # ------------------------------------------------------------------------
 
-    # Spare flops have their clock and scan pins tied and stand on no chain.
+    # Free spare flops have their clock and scan pins tied and stand on no
+    # chain; a spare flop that a metal-only fix took is a register like any.
     set flops 0
     set spares 0
     set plain {}
@@ -427,7 +428,9 @@ proc check_design {} {
         if {![matches_any $master $flop_masters]} {
             continue
         }
-        if {[string match spare_* [$inst getName]]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[string match spare_* [$inst getName]] && $clock_net ne "NULL"
+            && [string match spare_*_tie_* [$clock_net getName]]} {
             incr spares
             continue
         }

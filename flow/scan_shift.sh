@@ -74,13 +74,15 @@ awk -v count=$chain_count '
         exit bad
     }' "$chains" > "$work/lengths.hex" || fail "bad chain table $chains"
 
-# Every scan flop of the netlist but the spares, whose clock and scan pins
-# are tied, must sit on a listed chain.
+# Every scan flop of the netlist but the free spares, whose clock and scan
+# pins are tied, must sit on a listed chain. A spare flop that a metal-only
+# fix took has its clock on a leaf and counts.
 listed=0
 while read -r length; do
     listed=$((listed + 16#$length))
 done < "$work/lengths.hex"
-flops=$(grep -E '^\s+SDFH\w+\s' "$netlist" | grep -cvE '^\s+SDFH\w+\s+spare_' || true)
+flops=$(tr -d '\n' < "$netlist" | tr ';' '\n' | grep -E '^\s*SDFH\w+\s' \
+    | grep -cvE '^\s*SDFH\w+\s+spare_.*\.CLK\(spare_[0-9]+_tie_' || true)
 [[ $listed -eq $flops ]] || fail "the chains list $listed flops, the netlist holds $flops scan flops"
 
 # ----------------------------------------------------------------------------

@@ -8,23 +8,25 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/9_eco.odb"
-gds   = "build/flow/9_eco.gds"
+odb   = "build/flow/11_eco.odb"
+gds   = "build/flow/11_eco.gds"
 
 # ------------------------------------------------------------------------------
-# ECO on the release 1.1 layout
+# Metal-only ECO on the release 1.2 layout
 # ------------------------------------------------------------------------------
 
-# The base is the final database of release 1.1, rebuilt from its commit by
-# make base. The patch adds cells and moves none of the base's.
+# The base is the final database of release 1.2, rebuilt from its commit by
+# make base. The patch connects spare cells in place of their ties and routes
+# only the nets whose pins change, on M1 to M4.
 [frozen]
-start  = "build/base/flow/7_eco.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "cull.c1_bypass_reg", "cull.c2_bypass_reg", "cull.read_bypass_reg", "regs.cull_bypass_reg"]
-reason = """The four bypass registers are the patch's new flops on the clock tree, each hung on the leaf \
-of the nearest register behind its own clock gate. The spare flops (spare_*) are new cells whose clock pins \
-are tied low, which the clock tree check counts among its changes. The patch's gates add to the layout and \
-move no start cell, and the fillers taken out to make room are not counted."""
+start  = "build/base/flow/9_eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_4_sdfh_0"]
+reason = """spare_4_sdfh_0 is the spare scan flop that holds CONTROL.COUNT_HOLD: the patch takes it off its \
+tie and puts it on the ungated leaf clknet_4_10__leaf_core_clk_regs, the nearest leaf to it whose wires lie \
+below M5, so the clock tree gains one sink. No cell is added, removed, moved or resized, and no wire, via or \
+fill from V4 up changes."""
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -57,6 +59,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 top      = "hge_tb"
 files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
 plusargs = ["+test=peak +cases=tests/cases/bypass"]
+
+# The COUNT_HOLD cases of release 1.3, beyond the twelve runs that the design
+# description holds. make own-checks runs them too.
+[[extra_bench]]
+top      = "hge_tb"
+files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
+plusargs = ["+test=hold"]
+
+[[extra_bench]]
+top      = "hge_tb"
+files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
+plusargs = ["+test=hold_reset"]
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -150,23 +164,23 @@ says    = "XRESET FAIL out_valid is x"
 [[fault]]
 name    = "crossed_scan_chains"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/cross_chains.tcl"
-command = "SCAN_DB=build/flow/9_eco.odb SCAN_CHAINS=build/flow/8_scan_chains.txt flow/scan_shift.sh"
+command = "SCAN_DB=build/flow/11_eco.odb SCAN_CHAINS=build/flow/10_scan_chains.txt flow/scan_shift.sh"
 says    = "SCAN FAIL 2 of 16 chains"
-needs   = ["build/flow/9_eco.odb", "build/flow/8_scan_chains.txt"]
+needs   = ["build/flow/11_eco.odb", "build/flow/10_scan_chains.txt"]
 release = true
 
 [[fault]]
 name    = "mirrored_feature_bank"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/mirror_bank.tcl"
-command = "PLACED_DB=build/flow/9_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
+command = "PLACED_DB=build/flow/11_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
 says    = "FAIL  feature_pins"
-needs   = ["build/flow/9_eco.odb"]
+needs   = ["build/flow/11_eco.odb"]
 release = true
 
 [[fault]]
 name    = "slvt_share"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/slvt_swap.tcl"
-command = "CHECK_DB=build/flow/9_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
+command = "CHECK_DB=build/flow/11_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
 says    = "FAIL  SLVT on"
-needs   = ["build/flow/9_eco.odb"]
+needs   = ["build/flow/11_eco.odb"]
 release = true
