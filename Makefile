@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts route eco base base-netlist spares rewire metal final13 final report views \
-        eco-rtl base-check eco-picture hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
+        eco-rtl base-check eco-picture excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -265,14 +265,26 @@ HOLD_NUMBERS_DB ?= $(BASE_DIR)/src/$(BASE_DIR)/flow/6_cts.odb
 hold-numbers:
 	HOLD_DB=$(HOLD_NUMBERS_DB) $(OPENROAD) -log $(FLOW_BUILD)/hold_numbers.log flow/hold_numbers.tcl
 
-# Layout picture with the spare cells and the patch's cells marked
+# Layout picture with the free spare cells and those that the patch used marked
 eco-picture: final
 	$(KLAYOUT) -r flow/eco_picture.py -rd gds=$(FLOW_BUILD)/$(FINAL).gds \
-	    -rd cells=$(FLOW_BUILD)/10_patch_cells.txt -rd png=$(FLOW_BUILD)/eco.png
+	    -rd cells=$(FLOW_BUILD)/10_spare_cells.txt -rd png=$(FLOW_BUILD)/eco.png
 
 # Spare cell clusters, the unit around each and the farthest cell from one
 spare-map: final
 	$(OPENROAD) -log $(FLOW_BUILD)/spare_map.log flow/spare_map.tcl
+
+# Endpoints under the clock-crossing exceptions, in the final database and
+# in the two bases, one file each
+excepted-endpoints: final
+	EXCEPTED_DB=$(FINAL_DB) EXCEPTED_OUT=$(FLOW_BUILD)/excepted_final.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/excepted_final.log flow/excepted_endpoints.tcl
+	EXCEPTED_DB=$(BASE_FINAL).odb EXCEPTED_OUT=$(FLOW_BUILD)/excepted_base.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/excepted_base.log flow/excepted_endpoints.tcl
+	EXCEPTED_DB=$(BASE_DIR)/src/$(BASE_DIR)/flow/7_eco.odb EXCEPTED_OUT=$(FLOW_BUILD)/excepted_base11.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/excepted_base11.log flow/excepted_endpoints.tcl
+	diff $(FLOW_BUILD)/excepted_base11.txt $(FLOW_BUILD)/excepted_base.txt || true
+	diff $(FLOW_BUILD)/excepted_base.txt $(FLOW_BUILD)/excepted_final.txt || true
 
 # Clock arrivals at the scan inputs that still need hold buffers
 scan-hold: final

@@ -614,5 +614,5 @@ GDS, SPEF           the patched layout
 =================== =====================================================================
 
 Spare cells left after this fix: 561 of 575. Cluster 4 keeps one SDFHx1,
-one AOI22x1, two OAI22x1, one XOR2x1 and one NAND2x1, and the other 24
+two OAI22x1, two XOR2x1 and one NAND2x1 besides its ties, and the other 24
 clusters are whole (specification, section 13.1).

@@ -880,21 +880,31 @@ batch_enable      AO22x1       enable of the batch counters' gate, and with
                                COUNT_HOLD clear or the reset set (B2 tied high)
 count_keep        NAND2x1      COUNT_HOLD clear or the reset set
 sample_enable     NAND2x1 and  enable of the SAMPLES gate, and with count_keep
-                  NOR2x1       (the NOR2 as an inverter)
-drop_enable       NAND2x1 and  the same for LOAD_DROPS
+                  AOI22x1      (the AOI22, all inputs on one net, inverts)
+drop_enable       NAND2x1 and  the same for LOAD_DROPS (the NOR2 inverts)
                   NOR2x1
-control_read      XOR2x1       the 0x44 read decode, as the difference of the
-                               two inputs of the release 1.2 read select
+control_read      NOR2x1       the 0x44 read decode, from two parts of the
+                               release 1.2 patch's read select cone
 read_bit1         AO22x1       bit 1 of the read data: old value, or
                                COUNT_HOLD at 0x44 (B2 tied high)
 ================= ============ ================================================
 
 The cluster holds two AO22 cells, which take the read and the batch enable;
-the other two enables are NAND2 and NOR2 pairs, so that every spare comes
-from the one cluster. The old enable drivers stay in use as inputs of the
-new ones. Used spares lose dont_touch; the rest of the 575, and the tie nets,
-keep it. Cluster 4 has one SDFHx1, one AOI22x1, two OAI22x1, one XOR2x1, one
-NAND2x1 and its ties left, and the other 24 clusters are whole.
+the other two enables are NAND2 pairs with an inverter, so that every spare
+comes from the one cluster. The old enable drivers stay in use as inputs of
+the new ones, and their reset input moves to an equal net one buffer from
+the reset synchronizer (a rewire in the recipe), since the buffer tree's
+later branches arrive too late for the gates that the patch adds after them.
+Used spares lose dont_touch; the rest of the 575, and the tie nets, keep it.
+Cluster 4 has one SDFHx1, two OAI22x1, two XOR2x1 and one NAND2x1 left
+besides its ties, and the other 24 clusters are whole.
+
+The 0x44 decode was first taken as the difference of the two inputs of
+release 1.2's read select, which the random signatures passed and sign-off's
+equivalence check refuted. The script now runs a second set of patterns in
+which the register address is held at 0x44 in 15 of 16 patterns (the
+recipe's ``focus``), which catches that choice in 816 of 8,192 patterns; the
+decode in the table passes both sets.
 
 13.2 Route
 ----------
@@ -925,35 +935,65 @@ and the three tie nets of cluster 4. The clock leaf
 whose wires lie on M1 to M3, so that routing it again leaves the upper layers
 alone.
 
+13.3 Timing and exceptions
+--------------------------
+
+The patch adds no path that the tree or the constraints did not already
+time: its gates sit on the register block's core_clk paths, and the flop on
+an ungated leaf. Setup at SS is +31.1 ps (release 1.2: +31.2 ps), and hold
+is unchanged at both corners. The flop's next state takes the register
+port's write data and address, so its data input is one more endpoint of the
+cfg_clk to core_clk crossing, under the SDC's ``set_max_delay`` of one
+core_clk period and its hold false path. Each ECO has added one such
+endpoint, counted in both modes (``make excepted-endpoints``):
+``regs.cull_bypass_reg/D`` in release 1.2 (346 to 348 excepted endpoints)
+and ``spare_4_sdfh_0/D`` in release 1.3 (348 to 350). The exception holds for
+both as for every other register of the block: the write data and address
+are registered in cfg_clk and held by the four-phase handshake from before
+the request rises until the acknowledge has returned, so they are stable for
+at least two core_clk cycles before the synchronized request lets the core
+side take them (section 2.8, the ``qualified`` crossing of the sign-off
+configuration).
+
 14 Known weaknesses
 ==================
 
-The final layout of release 1.2 meets every target, with the weaknesses in
-the table below (run record "Release 1.2" unless stated).
+The trial layout of release 1.3 meets every target, with the weaknesses in
+the table below (run record "CONTROL.COUNT_HOLD as a metal-only ECO on 1.2"
+unless stated).
 
 =========================== ================================================= ============
 Weakness                    Figure                                            Section
 =========================== ================================================= ============
-ECO routing                 every signal net was laid again along its global  12.1
-                            route (35,669 nets changed), not only the patch's
-                            nets, after detailed routing with the base wires
-                            kept stopped twice at scan inputs of untouched
-                            nets (run record "CONTROL.CULL_BYPASS as an ECO
-                            on release 1.1")
+Release 1.2's ECO routing   every signal net of release 1.2 was laid again    12.1
+                            (35,669 nets); release 1.3 keeps those wires and
+                            changes 33 nets
+Upper layers of 1.3         M5 and V4 change on one net (``_42560_``, bit 1   13.2
+                            of the read data), whose old M5 wire goes since
+                            its register pin moves to the new select
+Corner spacing              the router does not hold a new wire to a held     13.2
+                            wire's corners, so the route stage needs rounds
+                            (three on the trial) and may move a neighbour
+                            (one moved, ``net5471``)
+Signature check             random signatures missed a wrong read decode      13.1
+                            that sign-off's equivalence check found; the
+                            focused second set catches it, and events rare
+                            under both sets rest on the equivalence check
+Core reset and counters     the change request asked that a core reset clear  2.8
+                            the counters; in this block only the register
+                            port reset ever has, and 1.3 keeps that
 CULL_BYPASS in traffic      no case can show whether a batch mixes the two    2.2
                             values, since only batches that cull alike under
                             both may pass during a write
-Register arrival spread     44.2 ps at SS over the 94 clock gates after the   6
-                            ECO stage's clock trim; the tree stage's
-                            estimate of a group can be 17 ps off (run record
-                            "Clock tree from the gating")
-Cell count                  54,182 placed cells, 575 of them spare, against   11
-                            the planned 50,000
+COUNT_HOLD in traffic       counts after a write of COUNT_HOLD with events in  interface
+                            flight are not checked by the bench (mask 0), as  6.3
+                            the interface leaves those events free
+Register arrival spread     44.2 ps at SS over the 94 clock gates (run record 6
+                            "Release 1.2"); the tree stage's estimate of a
+                            group can be 17 ps off
+Cell count                  54,182 placed cells, 575 of them spare (561 left  11
+                            free), against the planned 50,000
 SRAM view                   typical only, so SRAM timing, power and IR drop   7, 10
                             are estimates; FF hold at an SRAM input is
                             +3.7 ps beyond a 10 ps margin
-DRC coverage                sign-off's deck runs on 73 of the die's 361
-                            windows of 10 um; the twenty further draws of
-                            release 1.1 (270 windows) were not repeated on
-                            the ECO layout
 =========================== ================================================= ============

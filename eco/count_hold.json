@@ -9,7 +9,8 @@
     "CELL/PIN, or tie:low for the cluster's low tie. A spare input that is not listed keeps its tie.",
     "A reconnect moves a base pin to a net of the patch. A rewire moves an input of a base cell to",
     "another base net of equal signature: the old enables take the reset from early in its buffer",
-    "tree, so that the patch's gates after them meet timing."
+    "tree, so that the patch's gates after them meet timing.",
+    "focus holds the register address at CONTROL's 0x44 in most patterns of a second signature run."
   ],
   "register": {
     "name": "regs.count_hold_reg",
@@ -94,10 +95,12 @@
     },
     {
       "name": "sample_enable",
-      "master": "NOR2x1",
+      "master": "AOI22x1",
       "pins": {
-        "A": "$sample_enable_n",
-        "B": "$sample_enable_n",
+        "A1": "$sample_enable_n",
+        "A2": "$sample_enable_n",
+        "B1": "$sample_enable_n",
+        "B2": "$sample_enable_n",
         "Y": "$sample_enable"
       }
     },
@@ -121,10 +124,10 @@
     },
     {
       "name": "control_read",
-      "master": "XOR2x1",
+      "master": "NOR2x1",
       "pins": {
-        "A": "pin:eco_select_regs_read_data_0_reg_D/A2",
-        "B": "pin:eco_select_regs_read_data_0_reg_D/B2",
+        "A": "pin:eco_81942_set/Y",
+        "B": "pin:eco_81952_set/Y",
         "Y": "$control_read"
       }
     },
@@ -163,5 +166,15 @@
       "pin": "B",
       "net": "~new:config_reset_core"
     }
-  ]
+  ],
+  "focus": {
+    "cfg_port.address[0]_reg": 0,
+    "cfg_port.address[1]_reg": 0,
+    "cfg_port.address[2]_reg": 1,
+    "cfg_port.address[3]_reg": 0,
+    "cfg_port.address[4]_reg": 0,
+    "cfg_port.address[5]_reg": 0,
+    "cfg_port.address[6]_reg": 1,
+    "cfg_port.address[7]_reg": 0
+  }
 }

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run as klayout -b -r flow/eco_picture.py -rd gds=... -rd cells=... -rd png=...
-# The cell list is the patch stage's table of new cells.
+# The cell list is the rewire stage's table of spare cells: a spare that the
+# patch used is marked as the patch's (blue), a free one as spare (red).
 
 import klayout.db as db
 import klayout.lay as lay
@@ -26,8 +27,8 @@ counts = {"spare": 0, "patch": 0}
 with open(cells) as table:
     next(table)
     for line in table:
-        name, master, x, y = line.split()
-        kind = "spare" if name.startswith("spare_") else "patch"
+        name, master, x, y, use = line.split()
+        kind = "patch" if use == "used" else "spare"
         box = db.DBox(float(x) - MARK_HALF_UM, float(y) - MARK_HALF_UM,
                       float(x) + MARK_HALF_UM, float(y) + MARK_HALF_UM)
         top.shapes(spare_index if kind == "spare" else patch_index).insert(box)

@@ -462,5 +462,18 @@ close $high
 puts "eco_rewire: [dict size $changed] nets change their pins, $destroyed of them lose their wires"
 puts "eco_rewire: [llength $used_cells] spares used, [dict size $new_nets] new nets"
 
+# Every spare, used or free, for the layout picture (make eco-picture)
+set channel [open $build/10_spare_cells.txt w]
+puts $channel "name master x_um y_um use"
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [center $inst] x y
+    puts $channel [format "%s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / $units}] [expr {$y / $units}] [expr {[lsearch -exact $used_cells $inst] >= 0 ? "used" : "free"}]]
+}
+close $channel
+
 write_db  $build/10_rewire.odb
 write_def $build/10_rewire.def

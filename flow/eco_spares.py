@@ -21,8 +21,10 @@
 #      nets of each input and the ungated clock nets of the new register.
 #
 # Random patterns can't tell rare events apart (a full address decode is
-# true in about 1 pattern of 256), so this check can pass a patch that is
-# wrong only there. Sign-off's equivalence check proves the patched layout
+# true in about 1 pattern of 256), so the check runs again on patterns that
+# hold the recipe's focus registers (the register address) at one value in
+# 15 of 16 patterns. It can still pass a patch that is wrong only in events
+# rare under both; sign-off's equivalence check proves the patched layout
 # against the new netlist.
 #
 # --break CELL/PIN moves one input of the recipe to the base net of the
@@ -113,6 +115,27 @@ def main():
 
     old_values = old.signatures(leaf_signature)
     new_values = new.signatures(leaf_signature)
+
+    # A second set of patterns holds the recipe's focus registers at a value
+    # in most patterns (15 of 16), so that a decode of that value, a rare
+    # event above, is true in about 500 of them.
+    focus = recipe.get("focus", {})
+    focus_generator = random.Random(2)
+    focus_leaves = {}
+
+    def focus_signature(key):
+        if key not in focus_leaves:
+            value = focus_generator.getrandbits(eco_cones.PATTERNS)
+            if key[0] == "leaf" and key[1] in focus:
+                held = MASK if focus[key[1]] else 0
+                if key[2] == "QN":
+                    held ^= MASK
+                keep = MASK
+                for _ in range(4):
+                    keep &= focus_generator.getrandbits(eco_cones.PATTERNS)
+                value = (held & (MASK ^ keep)) | (value & keep)
+            focus_leaves[key] = value
+        return focus_leaves[key]
 
     # ------------------------------------------------------------------------
     # Ends
@@ -281,26 +304,32 @@ def main():
                 patched.driver[net] = (name, pin)
             else:
                 patched.loads.setdefault(net, []).append((name, pin))
-    patched_values = patched.signatures(leaf_signature)
-
     misses = []
     checked = 0
-    for name, pin, net in leaf_inputs(new):
-        cell = patched.cells.get(name)
-        if cell is None or pin not in cell["pins"]:
-            misses.append("%s/%s is missing" % (name, pin))
+    for label, signature in (("random", leaf_signature), ("focus", focus_signature)):
+        if label == "focus" and not focus:
             continue
-        checked += 1
-        if patched_values[cell["pins"][pin]] != new_values[net]:
-            misses.append("%s/%s differs" % (name, pin))
+        patched_values = patched.signatures(signature)
+        expected = new_values if label == "random" else new.signatures(signature)
+        for name, pin, net in leaf_inputs(new):
+            cell = patched.cells.get(name)
+            if cell is None or pin not in cell["pins"]:
+                misses.append("%s/%s is missing" % (name, pin))
+                continue
+            checked += 1
+            if patched_values[cell["pins"][pin]] != expected[net]:
+                misses.append("%s/%s differs under the %s patterns (%d of %d)"
+                              % (name, pin, label,
+                                 bin(patched_values[cell["pins"][pin]] ^ expected[net]).count("1"),
+                                 eco_cones.PATTERNS))
     for miss in misses[:20]:
         print("eco_spares: FAIL %s" % miss)
     if misses:
         print("eco_spares: FAIL %d of %d register, macro and clock gate inputs differ from the new netlist"
               % (len(misses), checked))
         return 1
-    print("eco_spares: PASS all %d register, macro and clock gate inputs of the new netlist have the same "
-          "signature in the patched base" % checked)
+    print("eco_spares: PASS %d register, macro and clock gate inputs of the new netlist (both sets of patterns) "
+          "have the same signature in the patched base" % checked)
 
     # ------------------------------------------------------------------------
     # Patch for the layout

@@ -27,4 +27,5 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 011 Release 1.1                         release   +31.1  0      +3.0    0        0       8,133         SIGNOFF PASS, 9 faults caught
 012 CONTROL.CULL_BYPASS as an ECO       sign-off  +27.6  0      +3.1    0        0       8,211         122 new nets unrouted
 013 Release 1.2                         release   +31.2  0      +3.0    0        0       8,211         SIGNOFF PASS, 9 faults caught
+014 CONTROL.COUNT_HOLD, metal-only ECO  sign-off  +31.1  0      +3.0    0        0       8,211         trial, SIGNOFF PASS, record
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

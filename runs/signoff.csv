@@ -4,13 +4,13 @@ hge,bench_peak_cycles_per_sample,8
 hge,cell_area_um2,8211.31
 hge,core_area_um2,33312.4
 hge,die_area_um2,34908
-hge,excepted_endpoints,348
+hge,excepted_endpoints,350
 hge,exceptions,5
 hge,hold_slack_ns,0.00303
 hge,max_delays_ns,1
 hge,period_ns,1
-hge,power_mw,55.5738
-hge,setup_slack_ns,0.031201
-hge,synth_cells,49304
-hge,timed_endpoints,50102
-hge,wire_length_um,363953
+hge,power_mw,55.5756
+hge,setup_slack_ns,0.031123
+hge,synth_cells,49311
+hge,timed_endpoints,50107
+hge,wire_length_um,364222

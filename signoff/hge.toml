@@ -21,12 +21,14 @@ gds   = "build/flow/11_eco.gds"
 [frozen]
 start  = "build/base/flow/9_eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_4_sdfh_0"]
 reason = """spare_4_sdfh_0 is the spare scan flop that holds CONTROL.COUNT_HOLD: the patch takes it off its \
 tie and puts it on the ungated leaf clknet_4_10__leaf_core_clk_regs, the nearest leaf to it whose wires lie \
-below M5, so the clock tree gains one sink. No cell is added, removed, moved or resized, and no wire, via or \
-fill from V4 up changes."""
+below M5, so the clock tree gains one sink. No cell is added, removed, moved or resized. The patch's routes \
+use M1 to M4 and their vias; M5 and V4 change too, since the read data input of bit 1 (_42560_) must end at \
+the new select, so its old wire, which ran on M5 from the read select to the register, is taken off. \
+Nothing from V5 up changes."""
 
 # ------------------------------------------------------------------------------
 # Modes
