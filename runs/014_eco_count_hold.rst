@@ -149,4 +149,95 @@ at 0x44 the release 1.1 select forces the bit to 0 through its last gate.
 Sign-off
 ========
 
-(filled in below from the record and release runs)
+On the trial build (``make final``, ``make report views``), made with the
+scripts and recipe that commit ``a4bb958`` holds, but for the rewire stage's
+list of spare cells for the layout picture, which came after the build. ``signoff run signoff/hge.toml --record``
+(``build/signoff_record13``, 24 minutes)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       19 of 19 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  faults       6 of 6 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hge: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The renewed record changes excepted endpoints (348 to 350), power, setup
+slack, synthesized cells (49,304 to 49,311), timed endpoints (50,102 to
+50,107) and wire length. ``signoff run signoff/hge.toml --release`` on the
+same build (``build/signoff_release13``, 15 minutes)::
+
+    PASS  faults       9 of 9 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS hge: 31 passed; not applicable: antenna, rebuilt, levels
+
+The frozen figures of both runs: cells added 0, removed 0, resized 0, moved
+0, nets rerouted 33. ``make own-checks`` passed on the same build: both base
+digests, floorplan and scan targets (every one of 9,539 flops SDFH, 49 free
+spare flops apart, all on chains), SLVT share 19.1%, scan shift through the
+16 chains and its failure on crossed chains, latency, four-state reset, the
+bypass rate run, the hold and hold_reset runs, and the COUNT_HOLD mutants
+(9 of 9, and the check failing on a mutated RTL).
+
+``make final FLOW_BUILD=build/flow_check``, from synthesis of the RTL in an
+empty folder with the scripts of ``a4bb958``, gave the same GDS but for time
+stamps (digest ``764d702d...6396`` both), so the record stands for those
+scripts.
+
+Excepted endpoints
+==================
+
+``make excepted-endpoints`` lists the endpoints of paths between cfg_clk and
+core_clk, which the SDC's ``set_max_delay`` and hold false paths cover, in
+release 1.1, release 1.2 and the trial: 173, 174 and 175, counted once in
+each of the two modes by sign-off (346, 348, 350)::
+
+    > regs.cull_bypass_reg/D cfg_clk>core_clk      (release 1.2)
+    > spare_4_sdfh_0/D cfg_clk>core_clk            (release 1.3)
+
+Each is a new register's data input that takes the register port's write
+data (bit 0 and bit 1) and address. They are held by the four-phase
+handshake from before the request rises until the acknowledge returns, so
+they are stable for at least two core_clk cycles before the synchronized
+request lets the core side take them, as for every other register of the
+block (specification, section 13.3).
+
+Before and after
+================
+
+============================================ ===================== =====================
+Figure                                       1.2 (``6bbf917``)     1.3 trial
+============================================ ===================== =====================
+Setup at SS, func                            +31.2 ps              +31.1 ps
+Hold at SS                                   +14.3 ps              +14.3 ps
+Hold at FF                                   +3.0 ps               +3.0 ps
+Worst SRAM input hold at FF                  +3.7 ps beyond 10 ps  +3.7 ps beyond 10 ps
+core_clk spread at SS                        44.2 ps               44.2 ps
+core_clk mean insertion at SS                315.5 ps              315.5 ps
+Hold cells                                   2,110                 2,110
+Placed cells                                 54,182                54,182
+Spare cells free                             575                   561
+Utilization of the frozen core               46.2%                 46.2%
+Power at TT, workload                        55.57 mW              55.58 mW
+Nets rerouted against the base               35,669 (1.1)          33 (1.2)
+Masks changed                                all signal layers     M1-M4, V1-V3; M5, V4
+                                                                   on one net
+============================================ ===================== =====================
+
+Spread and insertion from ``make clock-spread``, hold cells from ``make
+hold-sinks``, SRAM hold from ``flow/pins.tcl``, the rest from the sign-off
+runs above and, for 1.2, from run record "Release 1.2". No locked limit and
+none of release 1.1's targets (spread <= 50 ps, mean insertion <= 325.3 ps,
+hold cells <= 2,350) is broken.
+
+DRC draws
+=========
+
+(filled in from ``flow/drc_seeds.sh`` on the trial build)
+
+Release run
+===========
+
+Not made in this record: ``make signoff`` in a fresh clone of ``a4bb958``
+was started at 00:04 (see run record "Release 1.3" when it exists).
