@@ -853,9 +853,10 @@ The change is small enough to write by hand, so the patch is a recipe
 It lists the ends, the inputs whose signature differs between the netlist of
 the base layout and the new netlist: the new register, the enables of the
 five counters' clock gates (three nets, since the three batch counters share
-one) and bit 1 of the read data. It fails unless the recipe rewires exactly
-those ends and the patched base then gives every register, macro and clock
-gate input of the new netlist its signature. For each input that the recipe
+one) and bit 1 of the read data. It fails unless the patched base then
+gives every register, macro and clock gate input of the new netlist its
+signature, under random patterns and under patterns that hold the register
+address at 0x44 (the recipe's ``focus``). For each input that the recipe
 takes from the base by function, it lists every base net of that signature,
 and the rewire stage takes the one whose driver is nearest. Random patterns
 can't see rare events such as the 0x44 decode, so sign-off's equivalence
@@ -929,11 +930,19 @@ and may move (``flow/eco_route13.sh``, five rounds at most).
 
 The changed nets are the patch's new nets, the nets that gain or lose a pin
 (the old enables, the read data input, the inputs that the spares take, the
-scan enable net and scan input net at the new register, and the clock leaf),
-and the three tie nets of cluster 4. The clock leaf
-``clknet_4_10__leaf_core_clk_regs`` is the nearest ungated leaf to the flop
-whose wires lie on M1 to M3, so that routing it again leaves the upper layers
-alone.
+reset branches that the rewire moves between, the scan enable net and scan
+input net at the new register, and the clock leaf), and the three tie nets
+of cluster 4: 32 on the trial, and one neighbour that the router moved. The
+clock leaf ``clknet_4_10__leaf_core_clk_regs`` is the nearest ungated leaf
+to the flop whose wires lie on M1 to M3, so that routing it again leaves the
+upper layers alone, and of several equal base nets the rewire stage takes
+one whose wires lie below M5. One changed net had wires above M4 and has no
+equal: ``_42560_``, bit 1 of the read data from the read select to its
+register, which ran on M5. Its register input now comes from the new
+select, so the net loses that pin and its M5 wire; M5 and V4 change there
+and nowhere else. Changing the read select ahead of that net instead does not
+work, since at 0x44 release 1.1's select forces the bit to 0 in its last
+gate.
 
 13.3 Timing and exceptions
 --------------------------
