@@ -66,3 +66,12 @@ for folder in sys.argv[1:]:
     print(f"{folder}: {len(files)} windows, {len(new)} new, {len(covered)} in all")
 
 print(f"covered {len(covered)} of {GRID * GRID} windows")
+
+# With DRC_MISSING set, the windows never drawn are written there, one
+# "column row" a line, counted from the die's lower left corner.
+if os.environ.get("DRC_MISSING"):
+    with open(os.environ["DRC_MISSING"], "w") as output:
+        for column in range(GRID):
+            for row in range(GRID):
+                if (column, row) not in covered:
+                    output.write(f"{column} {row}\n")

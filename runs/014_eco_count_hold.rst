@@ -234,7 +234,31 @@ hold cells <= 2,350) is broken.
 DRC draws
 =========
 
-(filled in from ``flow/drc_seeds.sh`` on the trial build)
+The twenty further draws of release 1.1 were repeated on the trial layout
+(``DRC_GOAL=362 DRC_BATCH=2 DRC_CORES=4 DRC_DEFAULT=build/signoff_record13
+flow/drc_seeds.sh``, seeds 1 to 20, two at a time beside the release run, 2
+hours 10 minutes). Every draw passed with 0 markers beyond the stock rules
+(36,073 to 39,281 stock markers a draw)::
+
+    build/signoff_record13: 73 windows, 73 new, 73 in all
+    build/drc_seed_1: 73 windows, 50 new, 123 in all
+    ...
+    build/drc_seed_19: 73 windows, 4 new, 270 in all
+    build/drc_seed_20: 73 windows, 3 new, 273 in all
+    covered 273 of 361 windows
+
+``flow/drc_missing.py`` on the windows never drawn (written by
+``flow/drc_windows.py`` with ``DRC_MISSING`` set)::
+
+    drc_missing: 88 windows never drawn: 50 overlap an SRAM, 12 lie on the die's edge, 16 both, 10 elsewhere
+    drc_missing: 1 of them hold a cell of a changed net: 16 1 (158.2-168.1, 9.8-19.6 um, SRAM)
+
+The draws weigh windows by their wiring, so those over an SRAM's black box
+and at the die's edge come rarely; the last ten seeds added 23 windows.
+The one window with a cell of the patch that no draw reached lies beside
+the south SRAM row under cluster 4; the router's rule check on the spliced
+database (route stage) covered it, and found no marker beyond the base's.
+The 88 windows are not checked by the sign-off deck.
 
 Release run
 ===========
