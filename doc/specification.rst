@@ -1005,4 +1005,7 @@ Cell count                  54,182 placed cells, 575 of them spare (561 left  11
 SRAM view                   typical only, so SRAM timing, power and IR drop   7, 10
                             are estimates; FF hold at an SRAM input is
                             +3.7 ps beyond a 10 ps margin
+DRC coverage                the default draw and twenty further draws cover
+                            273 of the die's 361 windows of 10 um; 66 of the
+                            88 left overlap an SRAM and 28 lie on the edge
 =========================== ================================================= ============

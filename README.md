@@ -142,6 +142,10 @@ Open, and known weaknesses (signoff/pending is empty):
 - Hold at the SRAM inputs is +3.7 ps at FF beyond the 10 ps margin, so it
   rests on the macro's typical-only hold figure (specification, section 10);
   every figure through an SRAM is an estimate.
+- DRC windows: the default draw and the twenty further draws cover 273 of
+  the 361 windows on the trial layout, all with 0 markers beyond the stock
+  rules; 66 of the 88 never drawn overlap an SRAM and 28 lie on the die's
+  edge (16 both).
 - The cell count is 54,182 (575 of them spare) against the planned 50,000.
 - Detailed routing needs about 26 GB, and the base rebuild routes twice, so
   `make signoff` runs outside CI.
@@ -166,7 +170,7 @@ It takes about 15 minutes.
 | `make spare-map` | the spare cell clusters and how far each unit's cells are from one |
 | `make hold-sinks`, `make hold-numbers`, `make scan-hold` | what the hold cells feed, the hold buffers by insertion number, and the clock arrivals at the scan inputs behind them |
 | `make clock-spread`, `make scan-margin` | register arrivals by clock gate, and the tree stage's hold estimate against extraction at every register input |
-| `flow/drc_seeds.sh` | sign-off's DRC on further draws of windows |
+| `flow/drc_seeds.sh`, `flow/drc_missing.py` | sign-off's DRC on further draws of windows; where the windows never drawn lie |
 | `signoff run signoff/hge.toml --release` | the release bars on a finished build, the planted faults included |
 | `make bench-one TEST=workload` | one bench run in Verilator |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
