@@ -18,8 +18,9 @@ is built and signed off on a trial build of this tree (run record
 signoff` in a fresh clone of a release commit, has not been made yet, so
 release 1.3 has no commit.
 
-On the trial build (the development tree at the commit that carries this
-README's figures): `make base` rebuilt release 1.2 from `6bbf917`, which
+On the trial build (the development tree with the scripts of commit
+`a4bb958`, which a rebuild from RTL in an empty folder reproduced to the
+same GDS): `make base` rebuilt release 1.2 from `6bbf917`, which
 rebuilt release 1.1 from `91ad74f`, and both GDS files equal their
 releases' but for time stamps (`make base-check`). The patch connects 14
 spare cells of one cluster in place of their ties; no cell is added,
@@ -28,8 +29,11 @@ neighbour that the router moved) have new wires. `signoff run
 signoff/hge.toml --record` gave SIGNOFF PASS with 30 checks, the frozen
 check against the release 1.2 database among them (placement, base layers
 and every layer from V5 up kept), and renewed runs/signoff.csv; `signoff
-run --release` on the same build is recorded in the run record. Every one
-of the project's own checks passed on that build.
+run signoff/hge.toml --release` on the same build gave SIGNOFF PASS with 31
+checks and all nine planted faults caught. Every one of the project's own
+checks passed on that build. `bash .ci/run` passed on a clean clone of
+`18d084b` with an empty HOME in 12.4 minutes; later commits change
+documents, records and two analysis scripts for the DRC windows.
 
 Releases are named by commit, and each builds from its own checkout with
 `make signoff`: release 1.2 is commit `6bbf917` (run record "Release 1.2"),
