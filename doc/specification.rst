@@ -967,9 +967,9 @@ configuration).
 14 Known weaknesses
 ==================
 
-The trial layout of release 1.3 meets every target, with the weaknesses in
-the table below (run record "CONTROL.COUNT_HOLD as a metal-only ECO on 1.2"
-unless stated).
+The final layout of release 1.3 meets every target, with the weaknesses in
+the table below (run records "CONTROL.COUNT_HOLD as a metal-only ECO on 1.2"
+and "Release 1.3" unless stated).
 
 =========================== ================================================= ============
 Weakness                    Figure                                            Section
@@ -982,8 +982,8 @@ Upper layers of 1.3         M5 and V4 change on one net (``_42560_``, bit 1   13
                             its register pin moves to the new select
 Corner spacing              the router does not hold a new wire to a held     13.2
                             wire's corners, so the route stage needs rounds
-                            (three on the trial) and may move a neighbour
-                            (one moved, ``net5471``)
+                            (three) and may move a neighbour (one moved,
+                            ``net5471``)
 Signature check             random signatures missed a wrong read decode      13.1
                             that sign-off's equivalence check found; the
                             focused second set catches it, and events rare

@@ -263,5 +263,5 @@ The 88 windows are not checked by the sign-off deck.
 Release run
 ===========
 
-Not made in this record: ``make signoff`` in a fresh clone of ``a4bb958``
-was started at 00:04 (see run record "Release 1.3" when it exists).
+``make signoff`` in a fresh clone of ``a4bb958``, started at 00:04, is run
+record "Release 1.3".

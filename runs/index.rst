@@ -28,4 +28,5 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 012 CONTROL.CULL_BYPASS as an ECO       sign-off  +27.6  0      +3.1    0        0       8,211         122 new nets unrouted
 013 Release 1.2                         release   +31.2  0      +3.0    0        0       8,211         SIGNOFF PASS, 9 faults caught
 014 CONTROL.COUNT_HOLD, metal-only ECO  sign-off  +31.1  0      +3.0    0        0       8,211         trial, SIGNOFF PASS, record
+015 Release 1.3                         release   +31.1  0      +3.0    0        0       8,211         SIGNOFF PASS, 9 faults caught
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

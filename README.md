@@ -10,37 +10,35 @@ levels of a hash-encoded feature grid and emits 16 BF16 features. The block
 
 ## Status
 
-Release 1.2 is commit `6bbf917` and is the signed-off release (run record
-"Release 1.2"). Release 1.3, which adds CONTROL.COUNT_HOLD (interface,
-sections 6.1, 6.3 and 7) as a metal-only ECO on the layout of release 1.2,
-is built and signed off on a trial build of this tree (run record
-"CONTROL.COUNT_HOLD as a metal-only ECO on 1.2"), but its release run, `make
-signoff` in a fresh clone of a release commit, has not been made yet, so
-release 1.3 has no commit.
-
-On the trial build (the development tree with the scripts of commit
-`a4bb958`, which a rebuild from RTL in an empty folder reproduced to the
-same GDS): `make base` rebuilt release 1.2 from `6bbf917`, which
-rebuilt release 1.1 from `91ad74f`, and both GDS files equal their
-releases' but for time stamps (`make base-check`). The patch connects 14
-spare cells of one cluster in place of their ties; no cell is added,
-removed, moved or resized, and only the 33 nets whose pins change (and one
-neighbour that the router moved) have new wires. `signoff run
-signoff/hge.toml --record` gave SIGNOFF PASS with 30 checks, the frozen
-check against the release 1.2 database among them (placement, base layers
-and every layer from V5 up kept), and renewed runs/signoff.csv; `signoff
-run signoff/hge.toml --release` on the same build gave SIGNOFF PASS with 31
-checks and all nine planted faults caught. Every one of the project's own
-checks passed on that build. `bash .ci/run` passed on a clean clone of
-`18d084b` with an empty HOME in 12.4 minutes; later commits change
-documents, records and two analysis scripts for the DRC windows.
+Release 1.3 is commit `a4bb958`. It adds CONTROL.COUNT_HOLD (interface,
+sections 6.1, 6.3 and 7) as a metal-only ECO on the layout of release 1.2:
+14 spare cells of one cluster are connected in place of their ties, no cell
+is added, removed, moved or resized, and only the 32 nets whose pins change
+and one neighbour that the router moved have new wires. `make signoff`, run
+in a fresh clone of `a4bb958` with an empty build and an empty HOME and kept
+on that commit from start to end (2 hours 58 minutes), rebuilt release 1.2
+from its commit (which rebuilt release 1.1), both GDS files equal to their
+releases' but for time stamps, made the ECO and ran the command: SIGNOFF
+PASS with 31 checks, the record and the frozen check against the release
+1.2 database (placement, base layers and every layer from V5 up kept)
+among them. Every one of the project's own checks passed. `signoff run
+signoff/hge.toml --release` on that build gave SIGNOFF PASS with all nine
+planted faults caught. The block is **signed off** by that release run (run
+record "Release 1.3"). The record had been renewed and `--release` passed on
+a trial build of the same scripts first (run record "CONTROL.COUNT_HOLD as a
+metal-only ECO on 1.2"), whose GDS equals the release's. `bash .ci/run`
+passed on a clean clone of `18d084b` with an empty HOME in 12.4 minutes.
+Commits after `a4bb958` change documents, records and two analysis scripts
+for the DRC windows; no stage of `make signoff` reads them.
 
 Releases are named by commit, and each builds from its own checkout with
-`make signoff`: release 1.2 is commit `6bbf917` (run record "Release 1.2"),
+`make signoff`: release 1.3 is commit `a4bb958` (run record "Release 1.3"),
+release 1.2 is commit `6bbf917` (run record "Release 1.2"),
 release 1.1 is commit `91ad74f` (run record "Release 1.1") and release 1.0
 is commit `c0c55d5` (run record "Release 1.0"). Figures that rest on the
 SRAM's typical-only timing view or its assumed power are estimates. The
-figures below come from the trial build of release 1.3.
+figures below come from the release build of release 1.3 and the trial
+build, whose GDS is the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -65,10 +63,10 @@ figures below come from the trial build of release 1.3.
 | Spare cells | about 1% of cells, every region within about 30 um | 575 cells in 25 clusters, 561 free after this fix | make spare-map |
 | Placed cells | about 50,000 (plan) | 54,182 (575 of them spare) | sign-off, placement |
 
-The table below sets release 1.2 beside the trial build of release 1.3.
+The table below sets release 1.2 beside release 1.3.
 None of the locked limits and none of release 1.1's own targets is broken.
 
-| Figure | 1.2 (`6bbf917`) | 1.3 trial |
+| Figure | 1.2 (`6bbf917`) | 1.3 (`a4bb958`) |
 |---|---|---|
 | Setup, func SS | +31.2 ps | +31.1 ps |
 | Hold, SS | +14.3 ps | +14.3 ps |
@@ -121,9 +119,6 @@ Closed:
   and both base GDS digests.
 
 Open, and known weaknesses (signoff/pending is empty):
-- Release 1.3 has no release run yet: `make signoff` in a fresh clone of a
-  release commit (about 2 hours 40 minutes, since the base rebuild alone
-  took 2 hours), then `--release` on that build.
 - M5 and V4 change on one net: bit 1 of the read data (`_42560_`) ran on M5
   from the read select to its register, and the register's input now comes
   from the new select, so that wire goes. Every other change is on M1 to M4.
@@ -147,7 +142,7 @@ Open, and known weaknesses (signoff/pending is empty):
   rests on the macro's typical-only hold figure (specification, section 10);
   every figure through an SRAM is an estimate.
 - DRC windows: the default draw and the twenty further draws cover 273 of
-  the 361 windows on the trial layout, all with 0 markers beyond the stock
+  the 361 windows on the release 1.3 layout, all with 0 markers beyond the stock
   rules; 66 of the 88 never drawn overlap an SRAM and 28 lie on the die's
   edge (16 both).
 - The cell count is 54,182 (575 of them spare) against the planned 50,000.
