@@ -6,7 +6,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The 1.2 GHz grade. Stream port budgets are shares of the core_clk period.
+set core_period 833
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk  -period 5000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -47,24 +50,29 @@ set_clock_uncertainty -hold  18 $sram_clock_pins
 source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival core_clk]
+
+set in_budget   [expr {0.45 * $core_period}]
+set out_budget  [expr {0.40 * $core_period}]
+set load_budget [expr {0.55 * $core_period}]
+set test_budget [expr {0.40 * $core_period}]
 set cfg  [at_mean_arrival cfg_clk]
 
 # Candidate stream, west
-set_input_delay  {*}$core -max 450  [get_ports {in_valid in_data[*]}]
+set_input_delay  {*}$core -max $in_budget   [get_ports {in_valid in_data[*]}]
 set_input_delay  {*}$core -min 0    [get_ports {in_valid in_data[*]}]
-set_output_delay {*}$core -max 450  [get_ports in_ready]
+set_output_delay {*}$core -max $in_budget   [get_ports in_ready]
 set_output_delay {*}$core -min 0    [get_ports in_ready]
 
 # Feature stream, east
-set_input_delay  {*}$core -max 400  [get_ports out_ready]
+set_input_delay  {*}$core -max $out_budget  [get_ports out_ready]
 set_input_delay  {*}$core -min 0    [get_ports out_ready]
-set_output_delay {*}$core -max 400  [get_ports {out_valid out_data[*] out_tag[*]}]
+set_output_delay {*}$core -max $out_budget  [get_ports {out_valid out_data[*] out_tag[*]}]
 set_output_delay {*}$core -min 0    [get_ports {out_valid out_data[*] out_tag[*]}]
 
 # Table load, south
-set_input_delay  {*}$core -max 550  [get_ports {load_valid load_addr[*] load_data[*]}]
+set_input_delay  {*}$core -max $load_budget [get_ports {load_valid load_addr[*] load_data[*]}]
 set_input_delay  {*}$core -min 0    [get_ports {load_valid load_addr[*] load_data[*]}]
-set_output_delay {*}$core -max 550  [get_ports load_ready]
+set_output_delay {*}$core -max $load_budget [get_ports load_ready]
 set_output_delay {*}$core -min 0    [get_ports load_ready]
 
 # Register port and its reset, south
@@ -74,7 +82,7 @@ set_output_delay {*}$cfg  -max 2500 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg  -min 0    [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Core reset, 40% of the period
-set_input_delay  {*}$core -max 400  [get_ports core_rst_n]
+set_input_delay  {*}$core -max $test_budget [get_ports core_rst_n]
 set_input_delay  {*}$core -min 0    [get_ports core_rst_n]
 
 # Scan ports, 40% of the period of the chain's clock (chain 15 is on cfg_clk)
@@ -85,9 +93,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$core -max 400  [get_ports [list scan_en {*}$core_scan_in]]
+set_input_delay  {*}$core -max $test_budget [get_ports [list scan_en {*}$core_scan_in]]
 set_input_delay  {*}$core -min 0    [get_ports [list scan_en {*}$core_scan_in]]
-set_output_delay {*}$core -max 400  [get_ports $core_scan_out]
+set_output_delay {*}$core -max $test_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0    [get_ports $core_scan_out]
 set_input_delay  {*}$cfg  -max 2000 [get_ports {scan_in[15]}]
 set_input_delay  {*}$cfg  -min 0    [get_ports {scan_in[15]}]
@@ -103,7 +111,7 @@ set_output_delay {*}$cfg  -min 0    [get_ports {scan_out[15]}]
 # data are held by the handshake until a synchronized level has moved. Each
 # crossing is bounded by one core_clk period so that the handshake's cycle
 # counts hold, and has no hold check because the clocks have no fixed phase.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 BENCH_BUILD   ?= build/tb
-BENCH_PERIOD  ?= 1.0
+BENCH_PERIOD  ?= 0.833
 BENCH_THREADS ?= 4
 BENCH_RTL     ?= $(wildcard rtl/*.sv)
 BENCH_SOURCES := $(wildcard tb/models/*.sv) tb/hge_tb_protocol.sv tb/hge_tb.sv

@@ -1,34 +1,15 @@
 # ==============================================================================
-# hge.toml: sign-off configuration of the hge block
+# hge_1g2.toml: sign-off configuration of the 1.2 GHz grade
 # ==============================================================================
 
-include = "signoff/hge.limits.toml"
-design  = "design.json"
+include = "signoff/hge_1g2.limits.toml"
+design  = "designs/hge_1g2.json"
 patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/11_eco.odb"
-gds   = "build/flow/11_eco.gds"
-
-# ------------------------------------------------------------------------------
-# Metal-only ECO on the release 1.2 layout
-# ------------------------------------------------------------------------------
-
-# The base is the final database of release 1.2, rebuilt from its commit by
-# make base. The patch connects spare cells in place of their ties and routes
-# only the nets whose pins change, on M1 to M4.
-[frozen]
-start  = "build/base/flow/9_eco.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_4_sdfh_0"]
-reason = """spare_4_sdfh_0 is the spare scan flop that holds CONTROL.COUNT_HOLD: the patch takes it off its \
-tie and puts it on the ungated leaf clknet_4_10__leaf_core_clk_regs, the nearest leaf to it whose wires lie \
-below M5, so the clock tree gains one sink. No cell is added, removed, moved or resized. The patch's routes \
-use M1 to M4 and their vias; M5 and V4 change too, since the read data input of bit 1 (_42560_) must end at \
-the new select, so its old wire, which ran on M5 from the read select to the register, is taken off. \
-Nothing from V5 up changes."""
+odb   = "build/flow/7_eco.odb"
+gds   = "build/flow/7_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -62,8 +43,8 @@ top      = "hge_tb"
 files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
 plusargs = ["+test=peak +cases=tests/cases/bypass"]
 
-# The COUNT_HOLD cases of release 1.3, beyond the twelve runs that the design
-# description holds. make own-checks runs them too.
+# The COUNT_HOLD cases, beyond the twelve runs that the design description
+# holds. make own-checks runs them too.
 [[extra_bench]]
 top      = "hge_tb"
 files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
@@ -109,18 +90,8 @@ names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "c
 reason = "no register has write bits above 11, and bit 62 of each candidate lane is reserved"
 
 # ------------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
+# Utilization in the outline of release 1.3
 # ------------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_width_um"
-min    = 187.91
-max    = 187.93
-
-[[goal]]
-figure = "die_height_um"
-min    = 185.75
-max    = 185.77
 
 [[goal]]
 figure = "utilisation_pct"
@@ -166,23 +137,23 @@ says    = "XRESET FAIL out_valid is x"
 [[fault]]
 name    = "crossed_scan_chains"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/cross_chains.tcl"
-command = "SCAN_DB=build/flow/11_eco.odb SCAN_CHAINS=build/flow/10_scan_chains.txt flow/scan_shift.sh"
+command = "SCAN_DB=build/flow/7_eco.odb SCAN_CHAINS=build/flow/scan_chains.txt flow/scan_shift.sh"
 says    = "SCAN FAIL 2 of 16 chains"
-needs   = ["build/flow/11_eco.odb", "build/flow/10_scan_chains.txt"]
+needs   = ["build/flow/7_eco.odb", "build/flow/scan_chains.txt"]
 release = true
 
 [[fault]]
 name    = "mirrored_feature_bank"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/mirror_bank.tcl"
-command = "PLACED_DB=build/flow/11_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
+command = "PLACED_DB=build/flow/7_eco.odb openroad -exit -no_splash -threads 4 flow/check_floorplan.tcl"
 says    = "FAIL  feature_pins"
-needs   = ["build/flow/11_eco.odb"]
+needs   = ["build/flow/7_eco.odb"]
 release = true
 
 [[fault]]
 name    = "slvt_share"
 build   = "openroad -exit -no_splash -threads 4 tests/faults/slvt_swap.tcl"
-command = "CHECK_DB=build/flow/11_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
+command = "CHECK_DB=build/flow/7_eco.odb openroad -exit -no_splash -threads 4 flow/check_vt.tcl"
 says    = "FAIL  SLVT on"
-needs   = ["build/flow/11_eco.odb"]
+needs   = ["build/flow/7_eco.odb"]
 release = true
