@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 4
 FLOW_BUILD  ?= build/flow
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= designs/hge_1g2.json
 SDC         ?= constraints/hge_func.sdc
 
 export FLOW_HOME THREADS FLOW_BUILD DESIGN_JSON SDC
@@ -23,8 +23,8 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco base base-netlist spares rewire metal final13 final report views \
-        eco-rtl base-check eco-picture excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final report views worklist \
+        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -32,7 +32,7 @@ all: place
 # ============================================================================
 
 # Synthesis
-CLOCK_PERIOD_PS ?= 1000
+CLOCK_PERIOD_PS ?= 833
 ABC_SCRIPT      ?= $(FLOW_HOME)/scripts/abc_speed.script
 export CLOCK_PERIOD_PS ABC_SCRIPT
 
@@ -45,7 +45,8 @@ RTL_FILES := $(wildcard $(shell if [ -f $(DESIGN_JSON) ]; then \
 CORE_UTILIZATION ?= 0.48
 REPAIR_ALLOWANCE ?= 0.20
 CORE_AREA_FIXED  ?= 183.60 181.44
-export CORE_UTILIZATION REPAIR_ALLOWANCE CORE_AREA_FIXED
+PIN_TABLE        ?= constraints/hge_pins.txt
+export CORE_UTILIZATION REPAIR_ALLOWANCE CORE_AREA_FIXED PIN_TABLE
 
 # Placement
 PLACE_DENSITY    ?= 0.45
@@ -55,14 +56,8 @@ export PLACE_DENSITY
 ROUTE_THREADS    ?= 8
 export ROUTE_THREADS
 
-# Release 1.3 is a metal-only ECO on the final layout of release 1.2, which
-# is rebuilt from its own commit in a tree and build folder of its own; that
-# tree in turn rebuilds release 1.1 from its commit.
-BASE_COMMIT ?= 6bbf917
-BASE_DIR    ?= build/base
-BASE_BUILD  := $(BASE_DIR)/flow
-BASE_FINAL  := $(BASE_BUILD)/9_eco
-FINAL       ?= 11_eco
+# Last stage of the layout
+FINAL ?= 7_eco
 export FINAL
 
 # ============================================================================
@@ -73,25 +68,15 @@ export FINAL
 # is rewritten only when that hash changes, so a stage reruns after a change
 # of content and never after a change of date alone.
 INPUTS_synth     = flow/synth.tcl $(ABC_SCRIPT) $(wildcard $(DESIGN_JSON)) $(RTL_FILES)
-INPUTS_floorplan = flow/kit.tcl flow/floorplan.tcl $(SDC) $(FLOW_BUILD)/1_synth.v
+INPUTS_floorplan = flow/kit.tcl flow/floorplan.tcl $(SDC) $(PIN_TABLE) $(FLOW_BUILD)/1_synth.v
 INPUTS_pdn       = flow/kit.tcl flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
-INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
+INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
 INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
 INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
                    $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
-INPUTS_basenet   = flow/kit.tcl flow/base_netlist.tcl $(BASE_FINAL).odb
-INPUTS_spares    = flow/eco_spares.py flow/eco_cones.py eco/count_hold.json $(FLOW_BUILD)/10_base.v \
-                   $(FLOW_BUILD)/1_synth.v
-INPUTS_rewire    = flow/kit.tcl flow/eco_rewire.tcl $(FLOW_BUILD)/10_patch.json $(BASE_FINAL).odb
-INPUTS_metal     = flow/kit.tcl flow/eco_route13.sh flow/eco_metal.tcl flow/eco_splice.py flow/eco_splice.tcl \
-                   flow/eco_drc_box.tcl flow/eco_markers.py $(FLOW_BUILD)/10_rewire.odb \
-                   $(FLOW_BUILD)/10_rewire.def $(FLOW_BUILD)/10_changed_nets.txt $(BASE_FINAL).odb
-INPUTS_final13   = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco_final13.tcl $(SDC) \
-                   $(FLOW_BUILD)/10_route.odb
-INPUTS_gds_eco   = flow/gds.py $(FLOW_BUILD)/11_eco.def
 INPUTS_report    = flow/kit.tcl flow/corners.tcl flow/report.tcl flow/pins.tcl constraints/hge_func.sdc \
                    constraints/hge_shift.sdc $(FLOW_BUILD)/$(FINAL).odb
 
@@ -104,12 +89,6 @@ SETTINGS_cts       =
 SETTINGS_route     = $(ROUTE_THREADS)
 SETTINGS_eco       =
 SETTINGS_gds       =
-SETTINGS_basenet   =
-SETTINGS_spares    =
-SETTINGS_rewire    =
-SETTINGS_metal     = $(ROUTE_THREADS)
-SETTINGS_final13   =
-SETTINGS_gds_eco   =
 SETTINGS_report    = $(FINAL)
 
 .SECONDEXPANSION:
@@ -132,12 +111,7 @@ place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 route:     $(FLOW_BUILD)/6_final.odb
 eco:       $(FLOW_BUILD)/7_eco.odb
-base-netlist: $(FLOW_BUILD)/10_base.v
-spares:    $(FLOW_BUILD)/10_patch.json
-rewire:    $(FLOW_BUILD)/10_rewire.odb
-metal:     $(FLOW_BUILD)/10_route.odb
-final13:   $(FLOW_BUILD)/11_eco.odb
-final:     $(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.gds
+final:     $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds
 report:    $(FLOW_BUILD)/final_summary.txt
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
@@ -145,6 +119,14 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(call MEASURE,floorplan) $(OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
+
+# The floorplan places every pin from the table of release 1.3, which is
+# written from the final database that make release13 rebuilds.
+PIN_DB ?= $(RELEASE13_DIR)/flow/11_eco.odb
+
+.PHONY: pin-table
+pin-table:
+	PIN_DB=$(PIN_DB) $(OPENROAD) flow/pin_table.tcl
 
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(call MEASURE,pdn) $(OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/pdn.tcl
@@ -168,70 +150,6 @@ $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def &: $(FLOW_BUILD)/eco.stamp
 $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/gds.stamp
 	$(call MEASURE,gds) $(KLAYOUT) -r flow/gds.py \
 	    -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds.log
-
-# ============================================================================
-# Release 1.3 stages
-# ============================================================================
-
-# The base is rebuilt by its own Makefile in a clean environment, so that no
-# setting of this tree reaches it; its stamps decide what runs. GIT_DIR lets
-# the base tree, which is no repository, take release 1.1 from this one.
-base:
-	@mkdir -p $(BASE_DIR)
-	@commit=$$(git rev-parse --verify $(BASE_COMMIT)^{commit}); \
-	if [ "$$commit" != "$$(cat $(BASE_DIR)/src/.commit 2>/dev/null)" ]; then \
-	    rm -rf $(BASE_DIR)/src && mkdir -p $(BASE_DIR)/src && \
-	    git archive $$commit | tar -x -C $(BASE_DIR)/src && \
-	    echo $$commit > $(BASE_DIR)/src/.commit; \
-	fi
-	gitdir=$$(git rev-parse --absolute-git-dir) && cd $(BASE_DIR)/src && \
-	    env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" GIT_DIR="$$gitdir" \
-	    $(MAKE) final FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(BASE_BUILD)) THREADS=4 ROUTE_THREADS=8
-
-$(BASE_FINAL).odb $(BASE_FINAL).gds: base
-
-# The rebuilt base must be release 1.2's layout, and the base inside it
-# release 1.1's: each GDS is compared with its recorded digest, time stamps
-# left out.
-base-check: base
-	python3 flow/gds_digest.py $(BASE_FINAL).gds runs/release_1.2_gds.sha256
-	python3 flow/gds_digest.py $(BASE_DIR)/src/$(BASE_DIR)/flow/7_eco.gds runs/release_1.1_gds.sha256
-
-# The RTL change of the ECO, applied to a copy of release 1.2's RTL, must
-# give the RTL of this tree.
-eco-rtl:
-	rm -rf build/eco_rtl && mkdir -p build/eco_rtl
-	git archive $(BASE_COMMIT) rtl | tar -x -C build/eco_rtl
-	patch -p1 -s -d build/eco_rtl < eco/count_hold.patch
-	diff -r build/eco_rtl/rtl rtl
-	@echo "eco-rtl: release 1.2's RTL with eco/count_hold.patch equals rtl/"
-
-# Netlist of the base layout, for the signatures
-$(FLOW_BUILD)/10_base.v: $(FLOW_BUILD)/basenet.stamp
-	env ECO_BASE=$(BASE_FINAL).odb $(OPENROAD) -log $(FLOW_BUILD)/basenet.log flow/base_netlist.tcl
-
-# The patch from the recipe: ends, base nets and the signature check
-$(FLOW_BUILD)/10_patch.json: $(FLOW_BUILD)/spares.stamp
-	python3 flow/eco_spares.py $(FLOW_BUILD)/10_base.v $(FLOW_BUILD)/1_synth.v eco/count_hold.json $@ \
-	    --library $(FLOW_HOME)/platforms/asap7/lib/NLDM | tee $(FLOW_BUILD)/spares.log
-
-# Spares connected in place of their ties; the changed nets lose their wires
-$(FLOW_BUILD)/10_rewire.odb $(FLOW_BUILD)/10_rewire.def $(FLOW_BUILD)/10_changed_nets.txt &: $(FLOW_BUILD)/rewire.stamp
-	$(call MEASURE,rewire) env ECO_BASE=$(BASE_FINAL).odb \
-	    $(OPENROAD) -log $(FLOW_BUILD)/rewire.log flow/eco_rewire.tcl
-
-# Only the changed nets are routed, on M1 to M4, with every other wire held
-$(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_route.def $(FLOW_BUILD)/10_scan_chains.txt &: $(FLOW_BUILD)/metal.stamp
-	$(call MEASURE,metal) env ECO_BASE=$(BASE_FINAL).odb flow/eco_route13.sh | tee $(FLOW_BUILD)/metal.log
-
-$(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.def &: $(FLOW_BUILD)/final13.stamp
-	$(call MEASURE,extract_eco) env ECO_IN=10_route \
-	    $(OPENROAD) -log $(FLOW_BUILD)/extract_eco.log flow/extract.tcl
-	$(call MEASURE,final13) $(OPENROAD) -log $(FLOW_BUILD)/final13.log flow/eco_final13.tcl
-
-$(FLOW_BUILD)/11_eco.gds: $(FLOW_BUILD)/gds_eco.stamp
-	$(call MEASURE,gds_eco) $(KLAYOUT) -r flow/gds.py \
-	    -rd def_file=$(FLOW_BUILD)/11_eco.def -rd gds_file=$@ 2>&1 | tee $(FLOW_BUILD)/gds_eco.log
 
 $(FLOW_BUILD)/final_summary.txt: $(FLOW_BUILD)/report.stamp
 	$(call MEASURE,report) $(OPENROAD) -log $(FLOW_BUILD)/report.log flow/report.tcl
@@ -260,31 +178,19 @@ hold-sinks: final
 
 # Hold buffers of a database by insertion number, which shows each buffer
 # that repair inserted and took out again
-HOLD_NUMBERS_DB ?= $(BASE_DIR)/src/$(BASE_DIR)/flow/6_cts.odb
+HOLD_NUMBERS_DB ?= $(FLOW_BUILD)/6_cts.odb
 
 hold-numbers:
 	HOLD_DB=$(HOLD_NUMBERS_DB) $(OPENROAD) -log $(FLOW_BUILD)/hold_numbers.log flow/hold_numbers.tcl
-
-# Layout picture with the free spare cells and those that the patch used marked
-eco-picture: final
-	$(KLAYOUT) -r flow/eco_picture.py -rd gds=$(FLOW_BUILD)/$(FINAL).gds \
-	    -rd cells=$(FLOW_BUILD)/10_spare_cells.txt -rd png=$(FLOW_BUILD)/eco.png
 
 # Spare cell clusters, the unit around each and the farthest cell from one
 spare-map: final
 	$(OPENROAD) -log $(FLOW_BUILD)/spare_map.log flow/spare_map.tcl
 
-# Endpoints under the clock-crossing exceptions, in the final database and
-# in the two bases, one file each
+# Endpoints under the clock-crossing exceptions in the final database
 excepted-endpoints: final
 	EXCEPTED_DB=$(FINAL_DB) EXCEPTED_OUT=$(FLOW_BUILD)/excepted_final.txt \
 	    $(OPENROAD) -log $(FLOW_BUILD)/excepted_final.log flow/excepted_endpoints.tcl
-	EXCEPTED_DB=$(BASE_FINAL).odb EXCEPTED_OUT=$(FLOW_BUILD)/excepted_base.txt \
-	    $(OPENROAD) -log $(FLOW_BUILD)/excepted_base.log flow/excepted_endpoints.tcl
-	EXCEPTED_DB=$(BASE_DIR)/src/$(BASE_DIR)/flow/7_eco.odb EXCEPTED_OUT=$(FLOW_BUILD)/excepted_base11.txt \
-	    $(OPENROAD) -log $(FLOW_BUILD)/excepted_base11.log flow/excepted_endpoints.tcl
-	diff $(FLOW_BUILD)/excepted_base11.txt $(FLOW_BUILD)/excepted_base.txt || true
-	diff $(FLOW_BUILD)/excepted_base.txt $(FLOW_BUILD)/excepted_final.txt || true
 
 # Clock arrivals at the scan inputs that still need hold buffers
 scan-hold: final
@@ -303,6 +209,42 @@ scan-margin: final
 	python3 flow/scan_margin.py $(FLOW_BUILD)/scan_slack_cts.txt $(FLOW_BUILD)/scan_slack_final.txt \
 	    | tee $(FLOW_BUILD)/scan_margin.txt
 
+# ============================================================================
+# The 1.0 GHz line
+# ============================================================================
+
+# Release 1.3 is rebuilt from its own commit in a tree and build folder of
+# its own, by its own Makefile in a clean environment; that tree rebuilds its
+# two bases in turn. Its GDS and theirs must equal the recorded digests.
+RELEASE13_COMMIT ?= a4bb958
+RELEASE13_DIR    ?= build/release13
+
+.PHONY: release13
+release13:
+	@mkdir -p $(RELEASE13_DIR)
+	@commit=$$(git rev-parse --verify $(RELEASE13_COMMIT)^{commit}); \
+	if [ "$$commit" != "$$(cat $(RELEASE13_DIR)/src/.commit 2>/dev/null)" ]; then \
+	    rm -rf $(RELEASE13_DIR)/src && mkdir -p $(RELEASE13_DIR)/src && \
+	    git archive $$commit | tar -x -C $(RELEASE13_DIR)/src && \
+	    echo $$commit > $(RELEASE13_DIR)/src/.commit; \
+	fi
+	gitdir=$$(git rev-parse --absolute-git-dir) && cd $(RELEASE13_DIR)/src && \
+	    env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" GIT_DIR="$$gitdir" \
+	    $(MAKE) final base-check FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(RELEASE13_DIR)/flow) \
+	    THREADS=4 ROUTE_THREADS=8
+	python3 flow/gds_digest.py $(RELEASE13_DIR)/flow/11_eco.gds runs/release_1.3_gds.sha256
+
+# Setup paths below a slack at SS, by unit and stage: on the present
+# placement, and on release 1.3's final layout at the grade's period
+WORKLIST_SLACK ?= 42
+
+worklist: place
+	@mkdir -p build/worklist
+	FLOW_BUILD=build/worklist WORKLIST_DB=$(FLOW_BUILD)/5_place.odb WORKLIST_SLACK=$(WORKLIST_SLACK) \
+	    WORKLIST_OUT=build/worklist/placed.txt $(OPENROAD) -log build/worklist/placed.log flow/worklist.tcl
+	FLOW_BUILD=build/worklist WORKLIST_DB=$(RELEASE13_DIR)/flow/11_eco.odb WORKLIST_SPEF=$(RELEASE13_DIR)/flow/11_eco.spef \
+	    WORKLIST_OUT=build/worklist/release13.txt $(OPENROAD) -log build/worklist/release13.log flow/worklist.tcl
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -312,7 +254,7 @@ clean-flow:
 # Checks
 # ============================================================================
 
-SIGNOFF      := signoff run signoff/hge.toml
+SIGNOFF      := signoff run signoff/hge_1g2.toml
 PLACED_DB    ?= $(FLOW_BUILD)/5_place.odb
 export PLACED_DB
 
@@ -372,12 +314,12 @@ ci: function-check hold-mutants latency-check xreset floorplan-check vt-check sc
 # ============================================================================
 
 FINAL_DB     ?= $(FLOW_BUILD)/$(FINAL).odb
-FINAL_CHAINS ?= $(FLOW_BUILD)/10_scan_chains.txt
+FINAL_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 
 .PHONY: signoff own-checks
 
 # The project's own checks on the final layout, after the command
-own-checks: final base-check
+own-checks: final
 	PLACED_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
 	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_vt.tcl
 	SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) flow/scan_shift.sh
@@ -392,6 +334,6 @@ own-checks: final base-check
 # Every level from a clean checkout to GDS and the hand-off views, the
 # command, then the own checks; the own checks run even when the command
 # reports misses
-signoff: eco-rtl final report views
-	$(SIGNOFF) --out build/signoff/hge; status=$$?; \
+signoff: final report views
+	$(SIGNOFF) --out build/signoff/hge_1g2; status=$$?; \
 	$(MAKE) own-checks && exit $$status

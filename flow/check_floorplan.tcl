@@ -2,9 +2,11 @@
 # check_floorplan.tcl: placed database against floorplan and scan targets
 # ============================================================================
 
-set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/5_place.odb"}]
-set targets  [expr {[info exists ::env(FLOORPLAN_TARGETS)] ? $::env(FLOORPLAN_TARGETS) \
-                        : [file join [file dirname [info script]] floorplan_targets.tcl]}]
+set database  [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/5_place.odb"}]
+set targets   [expr {[info exists ::env(FLOORPLAN_TARGETS)] ? $::env(FLOORPLAN_TARGETS) \
+                         : [file join [file dirname [info script]] floorplan_targets.tcl]}]
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) \
+                         : [file join [file dirname [file dirname [info script]]] constraints hge_pins.txt]}]
 
 set failures 0
 set items    0
@@ -124,6 +126,33 @@ proc port_edge {bterm die} {
 }
 
 # ============================================================================
+# Pin table helpers
+# ============================================================================
+
+# The box that a table line ends with, given twice, in database units and
+# in um; empty when the two do not agree.
+proc table_box {fields units} {
+    if {[llength $fields] < 8 || ![string is integer -strict $units] || $units <= 0} {
+        return ""
+    }
+    set box [lrange $fields end-7 end-4]
+    foreach value $box value_um [lrange $fields end-3 end] {
+        if {![string is integer -strict $value] || [format %.3f [expr {double($value) / $units}]] ne $value_um} {
+            return ""
+        }
+    }
+    return $box
+}
+
+proc box_microns {box} {
+    set values {}
+    foreach value $box {
+        lappend values [format %.3f [microns $value]]
+    }
+    return [join $values " "]
+}
+
+# ============================================================================
 # Scan chain helpers
 # ============================================================================
 
@@ -186,7 +215,7 @@ proc flop_output {inst} {
 # ============================================================================
 
 proc check_design {} {
-    global database targets units failures
+    global database targets pin_table units failures
     global target_utilization target_aspect macro_master occupancy_banks feature_banks
     global occupancy_bank_count feature_bank_count macro_keepout_um occupancy_pin_edge
     global port_edges signal_layer_bottom signal_layer_top scan_chains scan_masters flop_masters
@@ -202,7 +231,7 @@ proc check_design {} {
     set units [$block getDbUnitsPerMicron]
     set core  [$block getCoreArea]
     set die   [$block getDieArea]
-    puts "Database $database, targets $targets"
+    puts "Database $database, targets $targets, pins $pin_table"
 
     # ------------------------------------------------------------------------
     # Utilization and aspect
@@ -395,6 +424,108 @@ proc check_design {} {
     result port_edges [expr {[llength $wrong] == 0}] \
         [expr {[llength $wrong] ? "[llength $wrong] ports off their edge: [some $wrong]" \
             : "every port on its planned edge ([join $counts {, }])"}]
+
+    # ------------------------------------------------------------------------
+    # Outline and pins
+    # ------------------------------------------------------------------------
+
+    # Pin table of release 1.3
+    set table_units ""
+    set table_die   ""
+    set table_pins  [dict create]
+    set unread      {}
+    if {![file exists $pin_table]} {
+        lappend unread "no pin table at $pin_table"
+    } else {
+        set channel [open $pin_table]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set number 0
+        foreach line $lines {
+            incr number
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] == 0 || [string match #* [lindex $fields 0]]} {
+                continue
+            }
+            set name [lindex $fields 0]
+            set box  [table_box $fields $table_units]
+            if {$name eq "units" && [llength $fields] == 2 && [string is integer -strict [lindex $fields 1]]} {
+                set table_units [lindex $fields 1]
+            } elseif {$name eq "die" && [llength $fields] == 9 && $box ne ""} {
+                set table_die $box
+            } elseif {[llength $fields] == 10 && $box ne "" && ![dict exists $table_pins $name]} {
+                dict set table_pins $name [concat [lindex $fields 1] $box]
+            } else {
+                lappend unread "line $number of $pin_table"
+            }
+        }
+        if {$table_units eq "" || $table_die eq "" || [dict size $table_pins] == 0} {
+            lappend unread "no units, die or pins in $pin_table"
+        }
+    }
+
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    if {[llength $unread] > 0} {
+        result outline 0 "cannot read the pin table: [some $unread]"
+    } else {
+        result outline [expr {$table_units == $units && $table_die eq $die_box}] \
+            "die [box_microns $die_box] um at $units units per um\
+             (pin table [box_microns $table_die] um at $table_units)"
+    }
+
+    # Every signal pin on its layer and box, power pins apart
+    set seen      [dict create]
+    set extra     {}
+    set moved     {}
+    set relayered {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $table_pins $name]} {
+            lappend extra $name
+            continue
+        }
+        dict set seen $name 1
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            if {[$bpin getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set planned [dict get $table_pins $name]
+        if {[llength $shapes] != 1} {
+            lappend moved "$name ([llength $shapes] placed boxes)"
+        } elseif {[lindex $shapes 0 0] ne [lindex $planned 0]} {
+            lappend relayered "$name on [lindex $shapes 0 0] (table [lindex $planned 0])"
+        } elseif {[lindex $shapes 0] ne $planned} {
+            lappend moved "$name at [box_microns [lrange [lindex $shapes 0] 1 4]]\
+                           (table [box_microns [lrange $planned 1 4]])"
+        }
+    }
+    set missing {}
+    foreach name [dict keys $table_pins] {
+        if {![dict exists $seen $name]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $unread] > 0} {
+        result pins 0 "cannot read the pin table: [some $unread]"
+    } else {
+        set faults {}
+        foreach {label names} [list missing $missing extra $extra moved $moved "on another layer" $relayered] {
+            if {[llength $names] > 0} {
+                lappend faults "[llength $names] $label: [some $names]"
+            }
+        }
+        result pins [expr {[llength $faults] == 0}] \
+            [expr {[llength $faults] ? [join $faults "; "] \
+                : "[dict size $table_pins] signal pins on the layers and boxes of [file tail $pin_table]"}]
+    }
 
     # ------------------------------------------------------------------------
     # Routing layers

@@ -28,7 +28,7 @@ run_check() {
 # The items that the bad inputs break must pass here, or their failure
 # would show nothing.
 run_check "$database" "$targets" "$work/good.log" || true
-for item in feature_pins utilization; do
+for item in feature_pins utilization outline pins; do
     grep -q "^PASS  $item " "$work/good.log" \
         || fail "$item does not pass on $database (see $work/good.log)"
 done
@@ -74,6 +74,53 @@ grep "^FAIL  feature_pins " "$work/mirrored.log" | grep -qF "$bank" \
 echo "check_floorplan_fail: mirrored $bank rejected"
 grep "^FAIL" "$work/mirrored.log"
 
+# One pin moved
+# It goes 0.5 um along its edge, so that it stays on its planned edge and
+# only its box differs from the pin table.
+cat > "$work/move_pin.tcl" <<EOF
+read_db $database
+set block [ord::get_db_block]
+set units [\$block getDbUnitsPerMicron]
+set die [\$block getDieArea]
+foreach bterm [\$block getBTerms] {
+    if {[\$bterm getSigType] ni {POWER GROUND} && [llength [\$bterm getBPins]] == 1} {
+        break
+    }
+}
+set bpin [lindex [\$bterm getBPins] 0]
+set status [\$bpin getPlacementStatus]
+set box [lindex [\$bpin getBoxes] 0]
+set layer [\$box getTechLayer]
+set shift [expr {round(0.5 * \$units)}]
+if {[\$box xMin] == [\$die xMin] || [\$box xMax] == [\$die xMax]} {
+    set moved [list [\$box xMin] [expr {[\$box yMin] + \$shift}] [\$box xMax] [expr {[\$box yMax] + \$shift}]]
+} else {
+    set moved [list [expr {[\$box xMin] + \$shift}] [\$box yMin] [expr {[\$box xMax] + \$shift}] [\$box yMax]]
+}
+odb::dbBPin_destroy \$bpin
+set bpin [odb::dbBPin_create \$bterm]
+odb::dbBox_create \$bpin \$layer {*}\$moved
+\$bpin setPlacementStatus \$status
+set channel [open $work/moved_pin.txt w]
+puts \$channel [string map {\\\\ {}} [\$bterm getName]]
+close \$channel
+write_db $work/moved_pin.odb
+EOF
+rm -f "$work/moved_pin.txt" "$work/moved_pin.odb"
+openroad -exit -no_splash -threads 4 "$work/move_pin.tcl" > "$work/move_pin.log" 2>&1 \
+    || fail "could not write the database with a pin moved (see $work/move_pin.log)"
+[[ -f $work/moved_pin.odb && -f $work/moved_pin.txt ]] \
+    || fail "could not write the database with a pin moved (see $work/move_pin.log)"
+pin=$(cat "$work/moved_pin.txt")
+
+if run_check "$work/moved_pin.odb" "$targets" "$work/moved_pin.log"; then
+    fail "the check passed with $pin moved by 0.5 um"
+fi
+grep "^FAIL  pins " "$work/moved_pin.log" | grep -qF "$pin" \
+    || fail "the check failed with $pin moved by 0.5 um, but not on its pins (see $work/moved_pin.log)"
+echo "check_floorplan_fail: $pin moved by 0.5 um rejected"
+grep "^FAIL  pins " "$work/moved_pin.log"
+
 # Targets override
 # A utilization target below the measured utilization
 cat > "$work/tight_targets.tcl" <<EOF
@@ -89,4 +136,4 @@ grep -q "^FAIL  utilization " "$work/tight.log" \
 echo "check_floorplan_fail: utilization target of 10% rejected"
 grep "^FAIL  utilization " "$work/tight.log"
 
-echo "check_floorplan_fail: the check rejected both bad inputs"
+echo "check_floorplan_fail: the check rejected all three bad inputs"

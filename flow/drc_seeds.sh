@@ -40,7 +40,7 @@ while (( ${#queue[@]} > 0 )) && (( $(covered) < goal )); do
     for seed in "${running[@]}"; do
         draw=(--seed "$seed")
         [[ $seed != default ]] || draw=()
-        signoff run signoff/hge.toml --only drc "${draw[@]}" -j "$cores" \
+        signoff run signoff/hge_1g2.toml --only drc "${draw[@]}" -j "$cores" \
             --out "build/drc_seed_$seed" > "build/drc_seed_$seed.log" 2>&1 &
     done
     wait || true

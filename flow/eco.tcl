@@ -42,7 +42,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 
 # The tree stage balances the gate branches on estimated wires, and a group
 # of registers can arrive up to 17 ps off its estimate once routed. While
-# the core_clk register arrivals at SS spread over more than 45 ps, the
+# the core_clk register arrivals at SS spread over more than 35 ps, the
 # clock buffers below the gate of the earliest group are swapped to the next
 # slower threshold, one level a round, nearest the gate first. This moves
 # the whole group and needs no new wiring. The ungated registers are not
@@ -79,7 +79,7 @@ proc slower_master {name} {
     return $master
 }
 
-set trim_spread 45.0
+set trim_spread 35.0
 
 proc register_group {iterm} {
     set net [$iterm getNet]

@@ -194,97 +194,81 @@ tapcell \
 # Pins
 # ============================================================================
 
-# Spread a list of pins evenly over one stretch of an edge, in list order:
-# west and east from north to south, north and south from west to east.
-proc spread_pins {edge layer pins from to} {
-    global core_right core_top margin
-    set count [llength $pins]
-    set pitch [expr {($to - $from) / $count}]
-    set die_right [expr {$core_right + $margin}]
-    set die_top   [expr {$core_top + $margin}]
-    set index 0
-    foreach pin $pins {
-        set along [expr {$from + ($index + 0.5) * $pitch}]
-        switch $edge {
-            west  { set location [list 0 [expr {$to - ($along - $from)}]] }
-            east  { set location [list $die_right [expr {$to - ($along - $from)}]] }
-            north { set location [list $along $die_top] }
-            south { set location [list $along 0] }
+# Every pin keeps its layer and box of release 1.3, from the pin table, so
+# that this speed grade can replace release 1.3 in the SoC without change.
+# The table holds the candidate lanes on the west edge, the features on the
+# east edge, loads, clocks, resets and the register port on the south edge
+# and scan_en on the north edge. Each scan port stands beside an end of its
+# chain as release 1.3 placed it.
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "constraints/hge_pins.txt"}]
+if {![file exists $pin_table]} {
+    error "no pin table at $pin_table"
+}
+set channel [open $pin_table]
+set lines [split [read $channel] "\n"]
+close $channel
+
+# Box in database units, then in um
+set box_pattern {\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)(?:\s+\S+){4}\s*$}
+
+set tech        [$db getTech]
+set die         [$block getDieArea]
+set table_units ""
+set outline     ""
+set tabled      {}
+set number      0
+foreach line $lines {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[regexp {^units\s+(\d+)\s*$} $line -> table_units]} {
+        if {$table_units != $units} {
+            error "$pin_table line $number: $table_units units per um, the database has $units"
         }
-        # Minimum width across the edge, as the layer's width table allows
-        if {$edge in {west east}} {
-            set size {0.240 0.024}
-        } else {
-            set size {0.024 0.240}
+        continue
+    }
+    if {[regexp "^die$box_pattern" $line -> left bottom right top]} {
+        set outline [list $left $bottom $right $top]
+        if {$outline ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+            error "$pin_table line $number: die $outline differs from the die\
+                   [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
         }
-        place_pin -pin_name $pin -layer $layer -location $location \
-            -pin_size $size -force_to_die_boundary
-        incr index
+        continue
     }
-}
-
-# Ports of a bus, least significant bit first
-proc bus {name} {
-    set bits {}
-    foreach port [get_ports $name\[*\]] {
-        lappend bits [get_full_name $port]
+    if {![regexp "^(\\S+)\\s+(\\S+)$box_pattern" $line -> name layer_name left bottom right top]} {
+        error "$pin_table line $number: cannot read '$line'"
     }
-    return [lsort -dictionary $bits]
-}
-
-proc lane {first last} {
-    set bits {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-        lappend bits "in_data\[$bit\]"
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL"} {
+        error "$pin_table line $number: hge has no port $name"
     }
-    return $bits
+    if {$layer eq "NULL"} {
+        error "$pin_table line $number: no layer $layer_name"
+    }
+    if {[dict exists $tabled $name]} {
+        error "$pin_table line $number: $name is listed twice"
+    }
+    dict set tabled $name 1
+
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $left $bottom $right $top
+    $bpin setPlacementStatus FIRM
 }
-
-# Free stretches of the north and south edges, beside the feature rows
-set west_end   [expr {$row_left - $halo}]
-set gap_left   [expr {$row_left + $pair_width + $halo}]
-set gap_right  [expr {$row_left + $pair_width + $pair_gap - $halo}]
-set east_start [expr {$row_left + $row_width + $halo}]
-
-# West: candidate lanes 0 and 1 above the handshake, lanes 2 and 3 below it
-spread_pins west M4 [concat [lane 0 127] in_valid in_ready [lane 128 255]] \
-    [expr {$core_bottom + 1.0}] [expr {$core_top - 1.0}]
-
-# East: the handshake and tag between the features of levels 0 to 3 and 4 to 7
-set features [bus out_data]
-spread_pins east M4 \
-    [concat [lrange $features 0 127] out_valid out_ready [bus out_tag] [lrange $features 128 255]] \
-    [expr {$core_bottom + 1.0}] [expr {$core_top - 1.0}]
-
-# South: loads toward the cull, clock and core reset in the middle, the
-# register port toward the east
-spread_pins south M5 [concat load_valid load_ready [bus load_addr] [bus load_data]] \
-    [expr {$core_left + 1.0}] $west_end
-spread_pins south M5 {core_rst_n core_clk} $gap_left $gap_right
-spread_pins south M5 \
-    [concat cfg_clk cfg_rst_n cfg_req cfg_we [bus cfg_addr] [bus cfg_wdata] cfg_ack [bus cfg_rdata]] \
-    $east_start [expr {$core_right - 1.0}]
-
-# North: the scan enable
-spread_pins north M5 scan_en [expr {$core_left + 1.0}] $west_end
-
-# Scan ports stand beside the ends of their chains. Chain 15 holds the
-# cfg_clk flops by the register port, in the south-east corner. The core
-# chains take bands of equal height here and move to their bands' ends once
-# they are stitched.
-set band_height [expr {($core_top - $core_bottom) / 15}]
-for {set chain 0} {$chain < 15} {incr chain} {
-    set y [expr {$core_top - ($chain + 0.5) * $band_height}]
-    place_side_pin "scan_in\[$chain\]"  west M4 $y
-    place_side_pin "scan_out\[$chain\]" east M4 $y
+if {$table_units eq "" || $outline eq ""} {
+    error "$pin_table gives no units or no die"
 }
-place_side_pin {scan_in[15]}  east M4 [expr {$core_bottom + 4.0}]
-place_side_pin {scan_out[15]} east M4 [expr {$core_bottom + 8.0}]
+puts "Pins: [dict size $tabled] ports placed from $pin_table"
 
 # Every port must have been placed.
 set unplaced {}
 foreach bterm [$block getBTerms] {
-    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
         lappend unplaced [$bterm getName]
     }
 }

@@ -49,6 +49,9 @@ global_placement -timing_driven -routability_driven -density $density
 # Scan chains are stitched in placement order.
 source [file join [file dirname [info script]] stitch.tcl]
 
+# Spare cells, after the chains so that the spare flops stay off them
+source [file join [file dirname [info script]] spares.tcl]
+
 estimate_parasitics -placement
 
 # ============================================================================

@@ -152,20 +152,8 @@ set chains $ordered
 # Ports
 # ----------------------------------------------------------------------------
 
-# Each core chain's scan_in moves to the west edge at the height of its
-# first flop and its scan_out to the east edge at the height of its last,
-# so that no scan port has a wire across the core.
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set flops [lindex $chains $chain]
-    set first_y [expr {double([lindex [center [lindex $flops 0]] 1]) / $units}]
-    set last_y  [expr {double([lindex [center [lindex $flops end]] 1]) / $units}]
-    set input_edge [expr {$chain == $config_chain ? "east" : "west"}]
-    place_side_pin "scan_in\[$chain\]"  $input_edge M4 $first_y
-    place_side_pin "scan_out\[$chain\]" east        M4 $last_y
-}
-
-# A port buffer stands inside the core next to the pin, for detailed
-# placement to legalize.
+# The scan ports stay where the pin table put them. A port buffer stands
+# inside the core next to the pin, for detailed placement to legalize.
 proc port_buffer {name bterm} {
     global db block core units buffer_master
     set box [[lindex [$bterm getBPins] 0] getBBox]

@@ -68,6 +68,13 @@ read_slang --threads 1 --top hge --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top hge
 
+# Registers copied in the RTL to split a wide fanout carry keep on their
+# wires. Their flops get it too, or synthesis would merge them into one.
+setattr -set keep 1 a:keep %ci1:+\[Q\] t:\$*dff* %i
+if {[llength [tee -q -s result.string select -list a:keep t:\$*dff* %i]] == 0} {
+    error "no kept register copies found"
+}
+
 # Clock gates are liberty cells, kept whatever the optimizer sees.
 setattr -set keep 1 t:ICG*
 

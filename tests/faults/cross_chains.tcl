@@ -2,8 +2,8 @@
 # cross_chains.tcl: scan chains 3 and 7 crossed in the final database
 # ============================================================================
 
-set database build/flow/11_eco.odb
-set chains   build/flow/10_scan_chains.txt
+set database build/flow/7_eco.odb
+set chains   build/flow/scan_chains.txt
 
 # First flop of each chain
 set first_flop [dict create]

@@ -2,7 +2,7 @@
 # mirror_bank.tcl: one feature bank mirrored in the final database
 # ============================================================================
 
-set database build/flow/11_eco.odb
+set database build/flow/7_eco.odb
 
 source flow/floorplan_targets.tcl
 read_db $database

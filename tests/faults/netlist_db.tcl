@@ -20,4 +20,4 @@ read_verilog $build/1_synth.v
 link_design hge
 
 # The crossings check reads the final database, so the netlist takes its place.
-write_db $build/11_eco.odb
+write_db $build/7_eco.odb

@@ -2,7 +2,7 @@
 # slvt_swap.tcl: every LVT cell of the final database made SLVT
 # ============================================================================
 
-set database build/flow/11_eco.odb
+set database build/flow/7_eco.odb
 
 read_db $database
 set db [ord::get_db]
