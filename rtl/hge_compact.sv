@@ -28,7 +28,6 @@ module hge_compact (
 
     logic [1:0] residual_count;
     logic [4:0] entries;
-    logic [3:0] head;
     logic [3:0] tail;
 
     logic [3:0]      arriving;
@@ -61,14 +60,12 @@ module hge_compact (
         if (reset) begin
             residual_count <= '0;
             entries <= '0;
-            head <= '0;
             tail <= '0;
             queue_level <= '0;
             sample_valid <= 1'b0;
         end else begin
             residual_count <= residual_next;
             entries <= entries_next;
-            head <= head + 4'(take);
             tail <= tail + 4'(written);
             queue_level <= entries_next + 5'(residual_next);
             sample_valid <= entries_next != 5'd0;
@@ -192,6 +189,30 @@ module hge_compact (
         assign queue[e] = sample;
     end
 
-    assign sample_data = queue[head];
+    // The head is a one-hot select with a copy for each quarter of the
+    // sample, each loading 16 bits of the select, since one pointer reached
+    // the 62 bits through several levels of buffers. The copies must not be
+    // merged back in synthesis.
+    (* keep *) logic [3:0][ENTRIES-1:0] head_select;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            head_select <= {4{ENTRIES'(1)}};
+        end else if (take) begin
+            for (int copy = 0; copy < 4; copy++) begin
+                head_select[copy] <= {head_select[copy][ENTRIES-2:0], head_select[copy][ENTRIES-1]};
+            end
+        end
+    end
+
+    always_comb begin
+        sample_data = '0;
+        for (int index = 0; index < ENTRIES; index++) begin
+            for (int quarter = 0; quarter < 4; quarter++) begin
+                sample_data[16*quarter +: 16] = sample_data[16*quarter +: 16]
+                    | (queue[index][16*quarter +: 16] & {16{head_select[quarter][index]}});
+            end
+        end
+    end
 
 endmodule

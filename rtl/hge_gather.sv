@@ -99,15 +99,26 @@ module hge_gather #(
         if (reset) begin
             queue_count <= '0;
             queue_write_pointer <= '0;
-            queue_read_pointer <= '0;
         end else begin
             queue_count <= queue_count_next;
             if (issue) begin
                 queue_write_pointer <= queue_write_pointer + 2'd1;
             end
-            if (dequeue) begin
-                queue_read_pointer <= queue_read_pointer + 2'd1;
-            end
+        end
+    end
+
+    // The read pointer has a copy for each bank, which selects that bank's
+    // address next to the macro, since the banks stand up to 100 um apart.
+    // The copies must not be merged back in synthesis.
+    (* keep *) logic [7:0][1:0] queue_read_copy;
+
+    assign queue_read_pointer = queue_read_copy[0];
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            queue_read_copy <= '0;
+        end else if (dequeue) begin
+            queue_read_copy <= {8{queue_read_pointer + 2'd1}};
         end
     end
 
@@ -154,13 +165,15 @@ module hge_gather #(
 
     for (genvar bank_index = 0; bank_index < 8; bank_index++) begin : bank
         logic        write;
+        logic [7:0]  request;
         logic [7:0]  address;
         logic [63:0] read_data;
 
         assign write = feature_write & (load_address[10:8] == 3'(bank_index));
 
         // The load wins the port
-        assign address = feature_write ? load_address[7:0] : queue_head[10*bank_index +: 8];
+        assign request = queue_entry[queue_read_copy[bank_index]][10*bank_index +: 8];
+        assign address = feature_write ? load_address[7:0] : request;
 
         hge_sram_256x64 memory (
             .clock      (clock),
@@ -214,7 +227,6 @@ module hge_gather #(
 
     logic [SLOT_BITS-1:0]     slot_write_pointer;
     logic [SLOT_BITS-1:0]     slot_return_pointer;
-    logic [SLOT_BITS-1:0]     slot_read_pointer;
     logic [GROUPS-1:0]        slot_oldest;
     logic [SLOT_BITS:0]       slot_count;
     logic [GROUPS-1:0]        slot_returned;
@@ -275,7 +287,6 @@ module hge_gather #(
         if (reset) begin
             slot_write_pointer <= '0;
             slot_return_pointer <= '0;
-            slot_read_pointer <= '0;
             slot_oldest <= GROUPS'(1);
         end else begin
             if (issue) begin
@@ -285,8 +296,23 @@ module hge_gather #(
                 slot_return_pointer <= (slot_return_pointer == SLOT_BITS'(GROUPS - 1)) ? '0 : slot_return_pointer + 1'b1;
             end
             if (take) begin
-                slot_read_pointer <= (slot_read_pointer == SLOT_BITS'(GROUPS - 1)) ? '0 : slot_read_pointer + 1'b1;
                 slot_oldest <= {slot_oldest[GROUPS-2:0], slot_oldest[GROUPS-1]};
+            end
+        end
+    end
+
+    // The oldest slot is selected by a one-hot copy for each corner column
+    // and one for the tag, each loading 29 bits or fewer of the select, since
+    // one pointer reached the 246 bits through several levels of buffers.
+    // The copies must not be merged back in synthesis.
+    (* keep *) logic [8:0][GROUPS-1:0] slot_read_select;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            slot_read_select <= {9{GROUPS'(1)}};
+        end else if (take) begin
+            for (int copy = 0; copy < 9; copy++) begin
+                slot_read_select[copy] <= {slot_read_select[copy][GROUPS-2:0], slot_read_select[copy][GROUPS-1]};
             end
         end
     end
@@ -300,14 +326,22 @@ module hge_gather #(
         end
     end
 
-    logic [117:0] oldest_group;
-
-    assign oldest_group = slot_group[slot_read_pointer];
-
     assign column_valid = (slot_returned & slot_oldest) != '0;
-    assign column_entry = slot_entry[slot_read_pointer];
-    assign column_weight = oldest_group[103:0];
-    assign column_tag = oldest_group[117:104];
+
+    always_comb begin
+        column_entry = '0;
+        column_weight = '0;
+        column_tag = '0;
+        for (int index = 0; index < GROUPS; index++) begin
+            for (int corner = 0; corner < 8; corner++) begin
+                column_entry[16*corner +: 16] = column_entry[16*corner +: 16]
+                    | (slot_entry[index][16*corner +: 16] & {16{slot_read_select[corner][index]}});
+                column_weight[13*corner +: 13] = column_weight[13*corner +: 13]
+                    | (slot_group[index][13*corner +: 13] & {13{slot_read_select[corner][index]}});
+            end
+            column_tag = column_tag | (slot_group[index][117:104] & {14{slot_read_select[8][index]}});
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Group ready
