@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts route eco final report views worklist \
+.PHONY: all synth floorplan pdn scan place cts grt route eco final report views worklist \
         excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -73,7 +73,8 @@ INPUTS_pdn       = flow/kit.tcl flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
 INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
 INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
-INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
+INPUTS_grt       = flow/kit.tcl flow/corners.tcl flow/grt.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
+INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_grt.odb
 INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
                    $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
@@ -86,6 +87,7 @@ SETTINGS_pdn       =
 SETTINGS_scan      =
 SETTINGS_place     = $(PLACE_DENSITY)
 SETTINGS_cts       =
+SETTINGS_grt       =
 SETTINGS_route     = $(ROUTE_THREADS)
 SETTINGS_eco       =
 SETTINGS_gds       =
@@ -109,6 +111,7 @@ pdn:       $(FLOW_BUILD)/3_pdn.odb
 scan:      $(FLOW_BUILD)/4_scan.odb
 place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
+grt:       $(FLOW_BUILD)/6_grt.odb
 route:     $(FLOW_BUILD)/6_final.odb
 eco:       $(FLOW_BUILD)/7_eco.odb
 final:     $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds
@@ -139,6 +142,9 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/place.stamp
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call MEASURE,cts) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/grt.stamp
+	$(call MEASURE,grt) $(OPENROAD) -log $(FLOW_BUILD)/grt.log flow/grt.tcl
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/route.stamp
 	$(call MEASURE,route) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl

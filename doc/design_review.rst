@@ -140,3 +140,45 @@ The findings on the signed-off layout of the first full pass (run record
      - Each chain is ordered by clock arrival within its 6 um columns once the tree is built (specification, section 6)
      - hold buffer counts of the tree stage and placed cells at sign-off (run record "Scan ports by their chains")
 
+
+4 Findings on the speed grade
+=============================
+
+The plan of the 1.2 GHz grade ``hge_1g2`` was reviewed in the same way
+before its RTL work. Its findings, numbered R12 to R16 in that review, are
+listed as G12 to G16 in the table below, apart from section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G12
+     - The first draft dropped the 48% utilization: the core of 33,312 um2 leaves about 8,800 um2 for cells at 48%, against 8,211 um2 on release 1.3, and 60,000 cells read about 49%
+     - serious
+     - The grade keeps the outline, the pins and 48%, so cell area may grow by about 586 um2; retime before adding stages, SLVT before upsizing, recover buffers (specification, section 15.4)
+     - floorplan check on the grade's final layout, with the pin and outline items against release 1.3's pin table
+   * - G13
+     - Release 1.3's worst stage, one 17-gate adder behind 180 ps of buffering from a 32-load register, is about 170 ps short at 833 ps under a rule of one adder a stage
+     - serious
+     - Every stage is held to about 600 ps at SS with its fanout. The fresh placement at 833 ps showed that the adders fit once sized, and that the stages bound by fanout buffering need copied registers (specification, section 15.2)
+     - work list (run record "Work list at 833 ps") and placed timing of the grade
+   * - G14
+     - A third output entry or a deeper hash raises the survivors held with out_ready low above 32, which the locked bench checks
+     - serious
+     - Each holding place added lowers the stall threshold by one. Revision 2 adds none, so the threshold stays 16 (specification, section 15.3)
+     - locked peak case's held-survivor check (32) and the workload figure
+   * - G15
+     - Sign-off holds registers on port paths within 5% of the period (41.7 ps) of the mean arrival; a 50 ps spread target no longer covers it
+     - serious
+     - Spread target 40 ps at SS, trimmed from 35 ps; port-path registers within 35 ps at every corner (specification, section 15.5)
+     - spread report and sign-off's clocks check at every corner
+   * - G16
+     - The register block was called unchanged, but only the cfg_clk front end runs at 200 MHz; the register block and counters run on core_clk
+     - minor
+     - The specification says so (section 15.2)
+     - sign-off's timing of the grade

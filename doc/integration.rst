@@ -105,11 +105,13 @@ North  M5    ``scan_en``                                  west of the north
 
 Only ``scan_en`` is on the north edge. Each scan port stands beside the end
 of its chain (the specification, section 6). The core chains are 15 bands of
-equal flip-flop count (631 or 632) from north to south, chain 0 northmost.
-Each ``scan_in[0]`` to ``scan_in[14]`` is placed on the west edge at the
-height of its chain's first flip-flop and each ``scan_out[0]`` to
-``scan_out[14]`` on the east edge at the height of its last, so their heights
-move with the placement of each run. Chain 15 holds the 58 ``cfg_clk``
+equal flip-flop count from north to south, chain 0 northmost. Each
+``scan_in[0]`` to ``scan_in[14]`` is on the west edge near the height of its
+chain's first flip-flop and each ``scan_out[0]`` to ``scan_out[14]`` on the
+east edge near the height of its last. The grade ``hge_1g2`` keeps every pin
+of release 1.3 on its layer and at its position, as the pin table
+``constraints/hge_pins.txt`` gives them, so it drops into the same tile.
+Chain 15 holds the ``cfg_clk``
 flip-flops, which lie in the south-east corner by the register port, and both
 its ports are on the east edge near that corner. Each scan pin keeps at least
 0.3 um from its neighbours. The west edge carries 273 pins, the east edge 289,

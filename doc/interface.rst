@@ -28,7 +28,7 @@ directly from a flip-flop, and every stream input is captured in a flip-flop.
 ============== ===== ======= ========== =========================================================
 Port           Dir   Width   Clock      Function
 ============== ===== ======= ========== =========================================================
-core_clk       in    1       (clock)    core clock, 1.0 GHz
+core_clk       in    1       (clock)    core clock, 1.2 GHz (833 ps); 1.0 GHz in release 1.3
 cfg_clk        in    1       (clock)    register port clock, 200 MHz, asynchronous
 core_rst_n     in    1       core_clk   core reset, active low, synchronous
 cfg_rst_n      in    1       cfg_clk    register port reset, active low, synchronous
@@ -294,12 +294,15 @@ about three ``core_clk`` cycles later. Its effects are:
   are sent.
 
 The minimum length of a register port reset is 2 ``cfg_clk`` cycles. The
-core side of the handshake is reset within 4 ns of the first edge at which
-the reset is sampled low, so its acknowledge is low before the register port
-leaves reset, with at least 6 ns to spare. After the register port leaves
-reset, the core side stays in reset for up to 4 ns more. A request raised on
-the first ``cfg_clk`` edge after the reset ends reaches the core side at
-least 7 ns after that edge, so it is served.
+core side of the handshake is reset within four ``core_clk`` periods of the
+first edge at which the reset is sampled low, so its acknowledge is low
+before the register port leaves reset, with at least 6 ns to spare (4 and
+6 ns at 1.0 GHz, 3.3 and 6.7 ns in the 1.2 GHz grade). After the register
+port leaves reset, the core side stays in reset for up to four ``core_clk``
+periods more. A request raised on the first ``cfg_clk`` edge after the reset
+ends reaches the core side at least one ``cfg_clk`` period and two
+``core_clk`` periods after that edge (7 ns at 1.0 GHz, 6.7 ns in the grade),
+so it is served.
 
 After ``cfg_rst_n`` is sampled high again, ``in_ready`` is high within 6
 ``core_clk`` cycles if the core is not in reset itself.

@@ -13,7 +13,8 @@ Amaranth-HGE is an occupancy-gated hash-grid encoder for radiance-field
 rendering. It takes four candidate samples per cycle, drops those whose cell
 is empty in a two-level occupancy grid, and for each survivor looks up eight
 levels of a feature grid and emits 16 BF16 features. The block ``hge`` is
-hardened flat on ASAP7 at 1.0 GHz, with ten ``fakeram_256x64`` macros and
+hardened flat on ASAP7 at 1.0 GHz (release 1.3) and at 1.2 GHz (the grade
+``hge_1g2`` of section 15, which main builds), with ten ``fakeram_256x64`` macros and
 about 50,000 placed standard cells, and is signed off at the slow corner. The
 renderer carries eight instances, one for each screen region.
 
@@ -470,7 +471,8 @@ bits, and synthesis buffers the select fanout within the cycle.
 6 Clocks, resets and test
 =========================
 
-``core_clk`` (1.0 GHz) clocks everything but the register port front end,
+``core_clk`` (1.0 GHz, or 1.2 GHz in the grade of section 15) clocks
+everything but the register port front end,
 which runs on ``cfg_clk`` (200 MHz, asynchronous). The register access
 crosses by the port's four-phase handshake through two ``hge_sync``
 synchronizers, and the register port reset crosses through a third.
@@ -490,10 +492,12 @@ location after global placement. The ``core_clk`` flip-flops are split into
 15 bands of equal count from north to south (631 or 632 each), and each band
 is ordered west to east in a serpentine over 6 um columns. Chain 15 holds the
 58 ``cfg_clk`` flip-flops, which lie in the south-east corner by the register
-port, and runs from east to west. Each scan port is placed beside the end of
-its chain: ``scan_in`` on the west edge at the height of the band's first
-flip-flop and ``scan_out`` on the east edge at the height of its last, and
-both ports of chain 15 on the east edge. No scan wire then crosses the core.
+port, and runs from east to west. Up to release 1.3 each scan port was placed
+beside the end of its chain: ``scan_in`` on the west edge at the height of
+the band's first flip-flop and ``scan_out`` on the east edge at the height of
+its last, and both ports of chain 15 on the east edge, so no scan wire crosses
+the core. The grade keeps those pins where release 1.3 placed them (section
+15.6), and its bands are stitched to them.
 No chain ends on the first stage of a synchronizer. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hge_clock_gate``, with the test
 enable on ``scan_en``, one for each pipeline register group.
@@ -510,7 +514,7 @@ alone (about 140 ps at SS) and then delayed at its root by a chain of
 ``BUFx2`` cells until its registers' mean arrival is within one buffer of
 the ``core_clk`` registers' mean (about 340 ps at SS). The flow leaves
 ``scan_en`` free so that shift paths are repaired, and does not repair its
-setup against the 1 ns period, since in shift it has the 10 ns period. It
+setup against the ``core_clk`` period, since in shift it has the 10 ns period. It
 also removes the functional hold exceptions between the two clocks before
 hold repair, so that one repair meets both modes.
 
@@ -580,7 +584,8 @@ face a shared channel, and the hub (bank queues, butterflies, corner columns
 and interpolator) lies between the rows. The candidate stream enters on the
 west edge, the feature stream leaves on the east edge, loads, registers,
 clocks and resets enter on the south edge, and ``scan_en`` on the north
-edge. The scan ports stand beside the ends of their chains (section 6).
+edge. The scan ports stand beside the ends of their chains (section 6), at
+release 1.3's heights in the grade (section 15.6).
 
 Utilization is the area of cells, taps and macros over the core area, fill
 and decap excluded, measured on the final layout. Until the RTL is frozen
@@ -629,7 +634,7 @@ in the table below, each with its reason.
 Exception                                     Mode   Reason
 ============================================= ====== ==============================================================
 set_case_analysis 0 on scan_en                func   scan is idle in functional mode
-set_max_delay 1000 -ignore_clock_latency,     func   the clocks are asynchronous; the handshake holds address, data
+set_max_delay of one period,                  func   the clocks are asynchronous; the handshake holds address, data
 cfg_clk to core_clk and back                         and read data until a synchronized level has moved, and one
                                                      core_clk period keeps the handshake's cycle counts
 set_false_path -hold, cfg_clk to core_clk     func   no fixed phase between the clocks, so a hold check has no
@@ -642,7 +647,7 @@ hold. There is no multicycle path and no false path inside one clock.
 
 The flow times with the functional SDC and changes it in three ways, none of
 which reaches sign-off. ``scan_en`` is left free and its setup is not
-repaired against 1 ns. The hold exceptions between the clocks are removed so
+repaired against the ``core_clk`` period. The hold exceptions between the clocks are removed so
 that shift-mode hold is repaired. Fanout is capped at 32 with 10% of the slew
 limit in hand, because a 90-load net read 157 ps of slew at placement and
 321 ps at FF once routed (run record "First clean make signoff").
@@ -1009,3 +1014,141 @@ DRC coverage                the default draw and twenty further draws cover
                             273 of the die's 361 windows of 10 um; 66 of the
                             88 left overlap an SRAM and 28 lie on the edge
 =========================== ================================================= ============
+
+15 Speed grade hge_1g2
+======================
+
+15.1 Grade
+----------
+
+The SoC's faster bin runs its eight encoder tiles at 1.2 GHz. The grade
+``hge_1g2`` is this block at a ``core_clk`` period of 833 ps, with the same
+function, register map, ports and macros, in the outline and with the pins of
+release 1.3, so that it drops into the same tile. The cycle targets stay
+(peak 8 and sustained 11 cycles a sample, gather round trip at most 5 cycles,
+merge one cycle), so the grade gives 20% more samples a second. Main builds
+the grade; release 1.3 stays the 1.0 GHz block and is rebuilt from its own
+commit by ``make release13``.
+
+The grade's budgets are given in the table below. Every ``core_clk`` port
+budget scales with the period, since the neighbours close at the same clock.
+
+======================= =============== ================================
+Item                    Release 1.3     hge_1g2
+======================= =============== ================================
+core_clk period         1,000 ps        833 ps
+``in_*`` budget         450 ps          45% of the period, 374.9 ps
+``out_*`` budget        400 ps          40%, 333.2 ps
+``load_*`` budget       550 ps          55%, 458.2 ps
+``cfg_*`` budget        2.5 ns          2.5 ns on ``cfg_clk``
+Resets and scan         40% of the      40% of the port's clock
+                        port's clock
+SRAM power for IR       1.5 mW each     1.8 mW each, scaled with the clock
+Planned size            50,000 cells    58,000 cells, at most 116,000
+Register arrival spread 50 ps at SS     40 ps at SS, trimmed to 35 ps
+======================= =============== ================================
+
+The SDC writes the stream budgets as shares of ``core_period`` and bounds
+the register port crossings by one ``core_clk`` period (833 ps), as at
+1.0 GHz (section 10).
+
+15.2 Stage budget and work list
+-------------------------------
+
+A stage has about 833 - 30 (uncertainty) - 75 (clock to output) - 40
+(setup) - 5% OCV, about 650 ps at SS, for logic, fanout buffering and wire.
+Each stage is held to about 600 ps at SS so that the tree and routing have
+room.
+
+The work list was taken two ways (run record "Work list at 833 ps"). Release
+1.3's final layout, timed at 833 ps with its extracted parasitics and no
+change, fails at 247 endpoints, worst -129.3 ps. Its worst stages are fanout
+trees that its flow built for 1,000 ps: the corner-column read, whose 3-bit
+pointer reaches the 246-bit slot select through eight buffers (579 ps of
+buffering), the bank addresses (442 ps), the survivor queue's head select
+(381 ps) and the register port reset (577 ps). The hash products carry 565
+to 690 ps of logic. The RTL of release 1.3, synthesized and placed afresh at
+833 ps with the grade's SDC, scan flops, clock gates, OCV and uncertainty,
+meets the period on placement estimates (+2.1 ps, ideal clocks) and after
+the tree stage's repair (+1.5 ps), at 49,537 placed cells and 7,550 um2,
+because the placement repair sizes and buffers those trees for 833 ps. The
+plan took its list from the first kind alone, so its expected RTL work
+overstates what the period needs.
+
+Revision 2 of the RTL therefore changes only the stages that fanout
+buffering binds, each by copies of a register, and leaves every cycle count
+as it was. The table below gives each unit's change against the plan's.
+
+============ ======================================================= ===============================================
+Unit         Plan                                                    Revision 2
+============ ======================================================= ===============================================
+Hash         split the adders; copy wide-fanout registers            unchanged: each stage holds 514 to 660 ps of
+                                                                     logic with at most 156 ps of buffering at
+                                                                     placement, inside the stage budget; a split
+                                                                     would add a stage ahead of the issue point,
+                                                                     which the held count would have to absorb
+Interpolate  split the 34-bit sum and the normalize and round stage  unchanged: no interpolator stage is within 42 ps
+                                                                     of the period at placement
+Gather       wire stages across the hub where the butterflies can't  the oldest slot is selected by nine one-hot
+             close                                                   registers, one for each corner column's 29
+                                                                     bits and one for the tag, in place of a 3-bit
+                                                                     pointer; each bank takes its address by its
+                                                                     own copy of the queue read pointer
+Cull         coarse select and stall rule in one cycle               unchanged: both close at placement
+Compact      merge stays one cycle                                   merge unchanged; the queue head is a one-hot
+                                                                     select with a copy for each 16-bit quarter of
+                                                                     the sample
+Ports        a flop within a few microns of each stream pin          unchanged (interface, section 2.1)
+Registers    held to 833 ps like the rest                            unchanged; the register block, its counters
+                                                                     and the core side of the handshake run on
+                                                                     ``core_clk`` and are timed at 833 ps
+============ ======================================================= ===============================================
+
+The copies carry a keep attribute, which synthesis passes to their flops,
+since it would otherwise merge registers with equal inputs back into one.
+With revision 2 the fresh placement meets 833 ps at +1.8 ps with 46,417
+cells besides the spares and 7,418 um2, 3,120 cells and 132 um2 fewer than
+the RTL of release 1.3, and no stage outside the hash is within 30 ps of
+the period.
+
+15.3 Capacity
+-------------
+
+Revision 2 adds no holding place: no stage, no output queue entry and no
+queue entry. The stall threshold of the cull therefore stays 16, and the
+block still holds exactly 32 survivors with ``out_ready`` low and every lane
+surviving (interface, section 8), as the locked bench checks. The latency
+check gives a round trip of 3 cycles and a one-cycle merge, so the slot
+loop stays L = 5 and ``GROUPS`` stays 8. The bench gives 8.00 cycles a
+sample at peak and 9.05 on the sustained workload.
+
+15.4 Area
+---------
+
+The core is 33,312.4 um2, so 48% allows 15,990.0 um2. The ten macros take
+7,022.4 um2 and the taps 170.6 um2, which leaves 8,797.0 um2 for standard
+cells. Release 1.3 holds 8,211.3 um2 of cells (54,182 cells, 575 of them
+spare), so the grade may grow by about 586 um2 (7%).
+
+15.5 Clock tree
+---------------
+
+The tree keeps the balance of section 6. The grade's targets at SS are an
+arrival spread of at most 40 ps over the ``core_clk`` registers, a mean
+insertion of at most 325.3 ps and at most 2,350 hold cells (release 1.1's
+targets). Sign-off holds every register on a port path within 5% of the
+period (41.7 ps) of the mean arrival at every corner, so the ECO stage trims
+the spread while it is above 35 ps, and the target for port-path registers
+is 35 ps at every corner.
+
+15.6 Floorplan and pins
+-----------------------
+
+The outline is release 1.3's (section 8). Every pin is placed from the pin
+table ``constraints/hge_pins.txt``, which ``flow/pin_table.tcl`` writes from
+release 1.3's final database (``make pin-table``), on its layer and at its
+box in database units. The floorplan check compares the die and every pin
+with that table, and fails on a copy with one pin moved by 0.5 um. The scan
+ports therefore stand where release 1.3 put them, and the chains of the
+grade are stitched to them as placed. The macros stand where release 1.3
+put them, since the placement closes without a move.
