@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts grt route eco final report views worklist \
+.PHONY: all synth floorplan pdn scan place cts grt route eco final report views worklist tree-check picture \
         excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -189,6 +189,12 @@ HOLD_NUMBERS_DB ?= $(FLOW_BUILD)/6_cts.odb
 hold-numbers:
 	HOLD_DB=$(HOLD_NUMBERS_DB) $(OPENROAD) -log $(FLOW_BUILD)/hold_numbers.log flow/hold_numbers.tcl
 
+# Layout picture by unit, with the macros and spare clusters; the congestion
+# map beside it is drawn by the global route stage
+picture: final
+	PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$(FLOW_BUILD)/units.png \
+	    openroad -gui -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/picture.log flow/picture.tcl
+
 # Spare cell clusters, the unit around each and the farthest cell from one
 spare-map: final
 	$(OPENROAD) -log $(FLOW_BUILD)/spare_map.log flow/spare_map.tcl
@@ -205,6 +211,22 @@ scan-hold: final
 # Clock arrivals of the core_clk registers by clock gate on the final layout
 clock-spread: final
 	CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef $(OPENROAD) -log $(FLOW_BUILD)/clock_spread.log flow/clock_spread.tcl
+
+# The grade's tree targets on the final layout: spread, mean insertion and
+# the port-path window from the extraction, and the hold cells; each check is
+# then seen failing with a limit that the layout cannot meet.
+tree-check: final
+	CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef CLOCK_CHECK=1 CLOCK_REPORT=$(FLOW_BUILD)/clock_check.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/clock_check.log flow/clock_spread.tcl
+	HOLD_CHECK=1 HOLD_REPORT=$(FLOW_BUILD)/hold_check.txt $(OPENROAD) -log $(FLOW_BUILD)/hold_check.log flow/hold_sinks.tcl
+	! CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef CLOCK_CHECK=1 SPREAD_LIMIT=1 MEAN_LIMIT=1 PORT_LIMIT=1 \
+	    CLOCK_REPORT=$(FLOW_BUILD)/clock_check_fail.txt $(OPENROAD) -log $(FLOW_BUILD)/clock_check_fail.log flow/clock_spread.tcl
+	grep -q "^FAIL  spread" $(FLOW_BUILD)/clock_check_fail.txt
+	grep -q "^FAIL  port_path" $(FLOW_BUILD)/clock_check_fail.txt
+	! HOLD_CHECK=1 HOLD_LIMIT=1 HOLD_REPORT=$(FLOW_BUILD)/hold_check_fail.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/hold_check_fail.log flow/hold_sinks.tcl
+	grep -q "^FAIL  hold_cells" $(FLOW_BUILD)/hold_check_fail.txt
+	@echo "tree-check: spread, insertion, port-path window and hold cells within the grade's targets"
 
 # Hold slack at the scan inputs, tree-stage estimate against extraction
 scan-margin: final
@@ -327,6 +349,7 @@ FINAL_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 # The project's own checks on the final layout, after the command
 own-checks: final
 	PLACED_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
+	$(MAKE) tree-check
 	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -threads $(THREADS) flow/check_vt.tcl
 	SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) flow/scan_shift.sh
 	SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) flow/scan_shift_fail.sh

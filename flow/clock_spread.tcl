@@ -169,5 +169,90 @@ foreach row [lsort -real -index 3 $rows] {
         $gate $count $low $average $high $width $height $offset $gate_arrival \
         [expr {$high - $low}] $least $most]
 }
+
+# ============================================================================
+# Registers on port paths
+# ============================================================================
+
+# Registers that capture a core_clk stream input or launch a stream output,
+# each against the mean register arrival at its corner. The grade holds
+# them within 35 ps at every corner, inside sign-off's 5% of the period.
+set port_limit [expr {[info exists ::env(PORT_LIMIT)] ? $::env(PORT_LIMIT) : 35.0}]
+set port_registers [dict create]
+set stream_inputs  [get_ports {in_* out_ready load_*}]
+set stream_outputs [get_ports {out_* in_ready load_ready}]
+foreach path_end [find_timing_paths -from $stream_inputs -path_delay max -group_path_count 5000 \
+                       -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+        set inst [get_cells -of_objects $pin]
+        if {[string match DFF* [get_property $inst ref_name]] || [string match SDF* [get_property $inst ref_name]]} {
+            dict set port_registers [get_full_name $inst] $inst
+        }
+    }
+}
+foreach path_end [find_timing_paths -to $stream_outputs -path_delay max -group_path_count 5000 \
+                       -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {![get_property $pin is_port]} {
+        set inst [get_cells -of_objects $pin]
+        if {[string match DFF* [get_property $inst ref_name]] || [string match SDF* [get_property $inst ref_name]]} {
+            dict set port_registers [get_full_name $inst] $inst
+        }
+    }
+}
+if {[dict size $port_registers] == 0} {
+    error "clock_spread: no register found on a stream port path"
+}
+
+set worst_port {}
+puts $channel ""
+puts $channel "registers on stream port paths: [dict size $port_registers]"
+foreach {corner values} [list slow $all_slow fast $all_fast] {
+    set average [mean $values]
+    set worst 0.0
+    set worst_name ""
+    dict for {name inst} $port_registers {
+        set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set arrival [arrival_of [lindex $clock_pin 0] $corner]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {abs($arrival - $average) > abs($worst)} {
+            set worst [expr {$arrival - $average}]
+            set worst_name $name
+        }
+    }
+    puts $channel [format "%-4s mean %6.1f ps, farthest port-path register %+6.1f ps (%s), limit %.0f ps" \
+        $corner $average $worst $worst_name $port_limit]
+    lappend worst_port $worst
+}
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+# The grade's tree targets at SS, and the port-path window at each corner
+set spread_limit [expr {[info exists ::env(SPREAD_LIMIT)] ? $::env(SPREAD_LIMIT) : 40.0}]
+set mean_limit   [expr {[info exists ::env(MEAN_LIMIT)] ? $::env(MEAN_LIMIT) : 325.3}]
+set spread [expr {[tcl::mathfunc::max {*}$all_slow] - [tcl::mathfunc::min {*}$all_slow]}]
+set verdicts [list \
+    spread    [expr {$spread <= $spread_limit}]   [format "%.1f ps at SS, limit %.1f" $spread $spread_limit] \
+    insertion [expr {[mean $all_slow] <= $mean_limit}] [format "mean %.1f ps at SS, limit %.1f" [mean $all_slow] $mean_limit] \
+    port_path [expr {max(abs([lindex $worst_port 0]), abs([lindex $worst_port 1])) <= $port_limit}] \
+        [format "%+.1f ps at SS and %+.1f ps at FF from the mean, limit %.1f" {*}$worst_port $port_limit]]
+set failed 0
+puts $channel ""
+foreach {item passed message} $verdicts {
+    puts $channel [format "%s  %-10s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $message]
+    incr failed [expr {!$passed}]
+}
 close $channel
 puts [exec head -8 $output]
+puts [exec tail -8 $output]
+if {$failed > 0 && [info exists ::env(CLOCK_CHECK)]} {
+    error "clock_spread: $failed of 3 tree targets missed"
+}

@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the tree: [llength $sram_clocks]"
 
+# SLVT buffers, since the LVT tree put the mean register arrival 45 ps later
+# at the tree stage, above what the grade's insertion target allows.
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
     -repair_clock_nets
 

@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set channel [open $build/hold_sinks.txt w]
+set report [expr {[info exists ::env(HOLD_REPORT)] ? $::env(HOLD_REPORT) : "$build/hold_sinks.txt"}]
+set channel [open $report w]
 puts $channel [format "%-16s %8d" hold_buffers $buffers]
 puts $channel [format "%-16s %8d" chains $chains]
 dict for {kind count} $loads {
@@ -54,5 +55,13 @@ dict for {kind count} $loads {
 dict for {master count} $masters {
     puts $channel [format "%-24s %8d" $master $count]
 }
+
+# Release 1.1's target, which the grade keeps
+set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : 2350}]
+set passed [expr {$buffers > 0 && $buffers <= $limit}]
+puts $channel [format "%s  hold_cells %d, limit %d" [expr {$passed ? "PASS" : "FAIL"}] $buffers $limit]
 close $channel
-puts [exec cat $build/hold_sinks.txt]
+puts [exec cat $report]
+if {!$passed && [info exists ::env(HOLD_CHECK)]} {
+    error "hold_sinks: $buffers hold cells, limit $limit"
+}
