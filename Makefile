@@ -23,7 +23,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 
 all: place
 
-.PHONY: all synth floorplan pdn scan place cts grt route eco final report views worklist tree-check picture \
+.PHONY: all synth floorplan pdn scan place cts grt route fill eco final report views worklist tree-check picture \
         excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -75,6 +75,7 @@ INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl $
 INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_grt       = flow/kit.tcl flow/corners.tcl flow/grt.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_grt.odb
+INPUTS_fill      = flow/kit.tcl flow/fill.tcl $(FLOW_BUILD)/6_route.odb
 INPUTS_eco       = flow/kit.tcl flow/corners.tcl flow/names.tcl flow/extract.tcl flow/eco.tcl $(SDC) \
                    $(FLOW_BUILD)/6_final.odb
 INPUTS_gds       = flow/gds.py $(FLOW_BUILD)/7_eco.def
@@ -89,6 +90,7 @@ SETTINGS_place     = $(PLACE_DENSITY)
 SETTINGS_cts       =
 SETTINGS_grt       =
 SETTINGS_route     = $(ROUTE_THREADS)
+SETTINGS_fill      =
 SETTINGS_eco       =
 SETTINGS_gds       =
 SETTINGS_report    = $(FINAL)
@@ -112,7 +114,8 @@ scan:      $(FLOW_BUILD)/4_scan.odb
 place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 grt:       $(FLOW_BUILD)/6_grt.odb
-route:     $(FLOW_BUILD)/6_final.odb
+route:     $(FLOW_BUILD)/6_route.odb
+fill:      $(FLOW_BUILD)/6_final.odb
 eco:       $(FLOW_BUILD)/7_eco.odb
 final:     $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds
 report:    $(FLOW_BUILD)/final_summary.txt
@@ -146,8 +149,11 @@ $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/cts.stamp
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/grt.stamp
 	$(call MEASURE,grt) $(OPENROAD) -log $(FLOW_BUILD)/grt.log flow/grt.tcl
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/route.stamp
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call MEASURE,route) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/fill.stamp
+	$(call MEASURE,fill) $(OPENROAD) -log $(FLOW_BUILD)/fill.log flow/fill.tcl
 
 $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def &: $(FLOW_BUILD)/eco.stamp
 	$(call MEASURE,extract) $(OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl

@@ -14,7 +14,7 @@ goal=${DRC_GOAL:-300}
 batch=${DRC_BATCH:-3}
 cores=${DRC_CORES:-4}
 seeds=${DRC_SEEDS:-$(seq 1 20)}
-default=${DRC_DEFAULT:-build/signoff/hge}
+default=${DRC_DEFAULT:-build/signoff/hge_1g2}
 python=${PYTHON_EXE:-python3}
 
 folders=()

@@ -54,9 +54,22 @@ proc spare_outside_macros {x y} {
     return [list $x $y]
 }
 
+# Supply pins by name, since the cells are made after the grid stage's
+# global connection and later ones pass over dont_touch cells
+proc spare_supplies {inst} {
+    global block
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER  { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
+}
+
 proc spare_tie {name master pin x y} {
     global block spare_cells
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    spare_supplies $inst
     set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm $pin] connect $net
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -84,6 +97,7 @@ for {set row 0} {$row < $spare_grid} {incr row} {
                 regexp {^([A-Z0-9]+)x} $master -> kind
                 set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
                     spare_${cluster}_[string tolower $kind]_$index]
+                spare_supplies $inst
                 set tie [expr {$master in $spare_tied_high ? $high : $low}]
                 if {[string match SDFH* $master]} {
                     set tie $low_flop
