@@ -136,7 +136,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 set trimmed 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
     sta::worst_slack_cmd max
     set low ""
     set high ""
@@ -263,6 +263,78 @@ for {set round 0} {$round < 12} {incr round} {
 puts "eco: $swaps cells swapped to a slower threshold"
 
 # ============================================================================
+# Setup by threshold swap
+# ============================================================================
+
+# On a path below the setup target the data cell with the most delay is
+# swapped to the next faster threshold (RVT to LVT, LVT to SLVT), on the
+# same footprint, where the hold slack through it keeps a margin. The SLVT
+# share stays far below its limit, since only a few paths are touched.
+set setup_target 3.0
+set hold_keep    15.0
+
+set quicker 0
+for {set round 0} {$round < 8} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_target \
+        -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        break
+    }
+
+    set paths {}
+    foreach end $ends {
+        set start [get_full_name [get_property $end startpoint]]
+        set data 0
+        set steps {}
+        set previous ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {!$data} {
+                set data [expr {[get_full_name $pin] eq $start}]
+                set previous $arrival
+                continue
+            }
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                lappend steps [list $pin [expr {$arrival - $previous}]]
+            }
+            set previous $arrival
+        }
+        lappend paths $steps
+    }
+
+    set chosen {}
+    foreach steps $paths {
+        foreach step [lsort -real -decreasing -index 1 $steps] {
+            lassign $step pin delay
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[$inst isDoNotTouch]} {
+                continue
+            }
+            set next [faster_master [[$inst getMaster] getName]]
+            if {$next eq "" || [get_property $pin slack_min] < $hold_keep} {
+                continue
+            }
+            dict set chosen [$inst getName] [list $inst $next]
+            break
+        }
+    }
+
+    dict for {name choice} $chosen {
+        lassign $choice inst next
+        $inst swapMaster $next
+    }
+    puts [format "eco: round %d, %d setup endpoints under %.1f ps, %d cells swapped" \
+        $round [llength $ends] $setup_target [dict size $chosen]]
+    puts [slack_summary]
+    incr quicker [dict size $chosen]
+    if {[dict size $chosen] == 0} {
+        break
+    }
+}
+puts "eco: $quicker cells swapped to a faster threshold for setup"
+
+# ============================================================================
 # Hold at macro inputs by an earlier macro clock
 # ============================================================================
 
@@ -363,7 +435,7 @@ dict for {name driver} $drivers {
 puts "eco: [dict size $drivers] drivers near the slew limit, $faster swapped to a faster threshold"
 
 set channel [open $report a]
-puts $channel "After $swaps slower, $earlier clock and $faster faster threshold swaps\n[slack_summary]\n"
+puts $channel "After $swaps slower, $quicker faster for setup, $earlier clock and $faster faster threshold swaps\n[slack_summary]\n"
 close $channel
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max 3 -sort_by_slack -format end -digits 1                            >> $report
