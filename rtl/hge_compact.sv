@@ -193,26 +193,34 @@ module hge_compact (
     // sample, each loading 16 bits of the select, since one pointer reached
     // the 62 bits through several levels of buffers. The copies must not be
     // merged back in synthesis.
-    (* keep *) logic [3:0][ENTRIES-1:0] head_select;
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : read_quarter
+        localparam int LOW = 16 * quarter;
+        localparam int WIDTH = (quarter == 3) ? 14 : 16;
 
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            head_select <= {4{ENTRIES'(1)}};
-        end else if (take) begin
-            for (int copy = 0; copy < 4; copy++) begin
-                head_select[copy] <= {head_select[copy][ENTRIES-2:0], head_select[copy][ENTRIES-1]};
+        (* keep *) logic [ENTRIES-1:0] head_select;
+        logic [ENTRIES-1:0][WIDTH-1:0] term;
+        logic [WIDTH-1:0]              bits;
+
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                head_select <= ENTRIES'(1);
+            end else if (take) begin
+                head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
             end
         end
-    end
 
-    always_comb begin
-        sample_data = '0;
-        for (int index = 0; index < ENTRIES; index++) begin
-            for (int quarter = 0; quarter < 4; quarter++) begin
-                sample_data[16*quarter +: 16] = sample_data[16*quarter +: 16]
-                    | (queue[index][16*quarter +: 16] & {16{head_select[quarter][index]}});
+        for (genvar index = 0; index < ENTRIES; index++) begin : entry_term
+            assign term[index] = queue[index][LOW +: WIDTH] & {WIDTH{head_select[index]}};
+        end
+
+        always_comb begin
+            bits = '0;
+            for (int index = 0; index < ENTRIES; index++) begin
+                bits = bits | term[index];
             end
         end
+
+        assign sample_data[LOW +: WIDTH] = bits;
     end
 
 endmodule

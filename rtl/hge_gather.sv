@@ -164,15 +164,20 @@ module hge_gather #(
     logic [127:0] bank_data;
 
     for (genvar bank_index = 0; bank_index < 8; bank_index++) begin : bank
-        logic        write;
-        logic [7:0]  request;
-        logic [7:0]  address;
-        logic [63:0] read_data;
+        logic                        write;
+        logic [QUEUE_DEPTH-1:0][7:0] queued;
+        logic [7:0]                  request;
+        logic [7:0]                  address;
+        logic [63:0]                 read_data;
 
         assign write = feature_write & (load_address[10:8] == 3'(bank_index));
 
         // The load wins the port
-        assign request = queue_entry[queue_read_copy[bank_index]][10*bank_index +: 8];
+        for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : entry_address
+            assign queued[entry] = queue_entry[entry][10*bank_index +: 8];
+        end
+
+        assign request = queued[queue_read_copy[bank_index]];
         assign address = feature_write ? load_address[7:0] : request;
 
         hge_sram_256x64 memory (
@@ -305,16 +310,20 @@ module hge_gather #(
     // and one for the tag, each loading 29 bits or fewer of the select, since
     // one pointer reached the 246 bits through several levels of buffers.
     // The copies must not be merged back in synthesis.
-    (* keep *) logic [8:0][GROUPS-1:0] slot_read_select;
+    logic [8:0][GROUPS-1:0] slot_read_select;
 
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            slot_read_select <= {9{GROUPS'(1)}};
-        end else if (take) begin
-            for (int copy = 0; copy < 9; copy++) begin
-                slot_read_select[copy] <= {slot_read_select[copy][GROUPS-2:0], slot_read_select[copy][GROUPS-1]};
+    for (genvar copy = 0; copy < 9; copy++) begin : slot_select
+        (* keep *) logic [GROUPS-1:0] select;
+
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                select <= GROUPS'(1);
+            end else if (take) begin
+                select <= {select[GROUPS-2:0], select[GROUPS-1]};
             end
         end
+
+        assign slot_read_select[copy] = select;
     end
 
     // Oldest slot. The one-hot copy of the read pointer serves the take
@@ -328,18 +337,40 @@ module hge_gather #(
 
     assign column_valid = (slot_returned & slot_oldest) != '0;
 
+    for (genvar corner = 0; corner < 8; corner++) begin : column_read
+        logic [GROUPS-1:0][15:0] entry_term;
+        logic [GROUPS-1:0][12:0] weight_term;
+        logic [15:0]             entry;
+        logic [12:0]             weight;
+
+        for (genvar index = 0; index < GROUPS; index++) begin : term
+            assign entry_term[index] = slot_entry[index][16*corner +: 16] & {16{slot_read_select[corner][index]}};
+            assign weight_term[index] = slot_group[index][13*corner +: 13] & {13{slot_read_select[corner][index]}};
+        end
+
+        always_comb begin
+            entry = '0;
+            weight = '0;
+            for (int index = 0; index < GROUPS; index++) begin
+                entry = entry | entry_term[index];
+                weight = weight | weight_term[index];
+            end
+        end
+
+        assign column_entry[16*corner +: 16] = entry;
+        assign column_weight[13*corner +: 13] = weight;
+    end
+
+    logic [GROUPS-1:0][13:0] tag_term;
+
+    for (genvar index = 0; index < GROUPS; index++) begin : tag_read
+        assign tag_term[index] = slot_group[index][117:104] & {14{slot_read_select[8][index]}};
+    end
+
     always_comb begin
-        column_entry = '0;
-        column_weight = '0;
         column_tag = '0;
         for (int index = 0; index < GROUPS; index++) begin
-            for (int corner = 0; corner < 8; corner++) begin
-                column_entry[16*corner +: 16] = column_entry[16*corner +: 16]
-                    | (slot_entry[index][16*corner +: 16] & {16{slot_read_select[corner][index]}});
-                column_weight[13*corner +: 13] = column_weight[13*corner +: 13]
-                    | (slot_group[index][13*corner +: 13] & {13{slot_read_select[corner][index]}});
-            end
-            column_tag = column_tag | (slot_group[index][117:104] & {14{slot_read_select[8][index]}});
+            column_tag = column_tag | tag_term[index];
         end
     end
 
