@@ -1106,10 +1106,19 @@ Registers    held to 833 ps like the rest                            unchanged; 
 
 The copies carry a keep attribute, which synthesis passes to their flops,
 since it would otherwise merge registers with equal inputs back into one.
+Each copy and its select are written in a generate block of their own,
+since Icarus, which runs the four-state reset check, rejects a part select
+of a packed array indexed by a variable.
 With revision 2 the fresh placement meets 833 ps at +1.8 ps with 46,417
 cells besides the spares and 7,418 um2, 3,120 cells and 132 um2 fewer than
 the RTL of release 1.3, and no stage outside the hash is within 30 ps of
 the period.
+
+The grade's RTL is frozen as of the first full pass (run record "First
+full pass of hge_1g2", commit ``215221e``). The one change after it, the
+generate form above (commit ``8eaddca``), keeps the function and the flop
+count and was asked for by the four-state check, which could not build the
+frozen RTL.
 
 15.3 Capacity
 -------------
@@ -1133,7 +1142,11 @@ spare), so the grade may grow by about 586 um2 (7%).
 15.5 Clock tree
 ---------------
 
-The tree keeps the balance of section 6. The grade's targets at SS are an
+The tree keeps the balance of section 6, built from SLVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12``), since the LVT tree of release 1.3
+put the mean register arrival of revision 2 at 380 ps at the tree stage,
+against 333 ps with SLVT buffers, and needed 2,102 hold cells there against
+1,891 (run record "Work list at 833 ps"). The grade's targets at SS are an
 arrival spread of at most 40 ps over the ``core_clk`` registers, a mean
 insertion of at most 325.3 ps and at most 2,350 hold cells (release 1.1's
 targets). Sign-off holds every register on a port path within 5% of the

@@ -153,6 +153,25 @@ with 8.00 cycles a sample at peak, 9.05 on the sustained workload and 32
 survivors held. The latency check gives a round trip of 3 cycles and a
 one-cycle merge.
 
-Not done here: the mean insertion at the tree stage (380 ps at SS, against
-354.5 ps on release 1.1 at the same stage) is above what the target of
-325.3 ps allows once extracted; that is taken up in the first full pass.
+Tree of SLVT buffers
+====================
+
+The mean insertion at the tree stage (380.2 ps at SS, against 354.5 ps on
+release 1.1 at the same stage) was above what the target of 325.3 ps allows
+once extracted, which release 1.1 showed to be about 40 ps lower. The tree
+stage was run again on the same placement with the tree builder's buffers
+in SLVT in place of LVT, which the closing notes of the kit give as about 40
+ps less insertion on a block of this size::
+
+    Clock balance: 95 heads, 9624 registers, window 337.8 +- 15.0 ps, 6241 registers outside
+    Before repair
+    setup slow  worst    -65.2  tns     -846.1
+    After repair
+    setup slow  worst     10.3  tns        0.0
+    hold  slow  worst     14.8  tns        0.0
+    hold  fast  worst      1.0  tns        0.0
+    core_clk mean register arrival slow   333.4 ps
+
+The balance window moved from 382.8 to 337.8 ps, the hold cells at the tree
+stage fell from 2,102 to 1,891 and the SLVT share rose from 16.1% to 19.0%
+(51,019 cells, 8,068.0 um2). The flow's tree uses SLVT buffers from here on.
