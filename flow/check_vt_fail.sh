@@ -37,13 +37,17 @@ grep -q "^FAIL  SLVT on " "$work/limit.log" \
 echo "check_vt_fail: SLVT limit of 1% rejected"
 grep "^FAIL" "$work/limit.log"
 
-# Every LVT cell swapped to its SLVT twin
+# Every LVT cell swapped to its SLVT twin, but the spare gates, which are
+# dont_touch
 cat > "$work/swap.tcl" <<EOF
 read_db $database
 set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[\$inst getMaster] getName]
+    if {[\$inst isDoNotTouch]} {
+        continue
+    }
     if {[[\$inst getMaster] getType] ne "CORE_WELLTAP" && [regsub {_ASAP7_75t_L\$} \$name {_ASAP7_75t_SL} twin]} {
         set master [\$db findMaster \$twin]
         if {\$master eq "NULL"} {
