@@ -1015,6 +1015,27 @@ DRC coverage                the default draw and twenty further draws cover
                             88 left overlap an SRAM and 28 lie on the edge
 =========================== ================================================= ============
 
+The grade ``hge_1g2`` of section 15 has the further weaknesses in the table
+below (run records "First full pass of hge_1g2" and "Second full pass of
+hge_1g2").
+
+=========================== ================================================= ============
+Weakness                    Figure                                            Section
+=========================== ================================================= ============
+Hash products               each product stage holds 514 to 660 ps of logic   15.2
+                            and closes by sizing and threshold alone, so the
+                            setup margin of the grade lies in the hash
+Scan input setup in func    the cells' SI check has an unconditional arc, so  6, 15.2
+                            sign-off times it at 833 ps with scan_en at 0; a
+                            chain link with hold cells can then miss setup
+Scan ports                  release 1.3's pin heights, so a chain's first     15.6
+                            and last flip-flops need not stand beside them
+Spread trim                 threshold swaps below the earliest gate move a    15.5
+                            group by under 1 ps a swap
+DRC coverage                the twenty further draws were not repeated on     15
+                            the grade's layout
+=========================== ================================================= ============
+
 15 Speed grade hge_1g2
 ======================
 
