@@ -9,6 +9,10 @@ Amaranth-HGE Integration Notes
 1 Block and views
 =================
 
+Sections 1 to 11 describe release 1.3, the 1.0 GHz block. The 1.2 GHz grade
+``hge_1g2``, which drops into the same tile, is described by its changes in
+section 12.
+
 ``hge`` is one flat hard block on ASAP7 with ten ``fakeram_256x64`` macros and
 about 54,000 placed standard cells (54,182 in run record "Release 1.2", 575
 of them spare cells). The
@@ -618,3 +622,44 @@ GDS, SPEF           the patched layout
 Spare cells left after this fix: 561 of 575. Cluster 4 keeps one SDFHx1,
 two OAI22x1, two XOR2x1 and one NAND2x1 besides its ties, and the other 24
 clusters are whole (specification, section 13.1).
+
+12 The 1.2 GHz grade
+====================
+
+The grade ``hge_1g2`` is the same block at a ``core_clk`` period of 833 ps
+(1.2 GHz), for the SoC's faster bin. It drops into the tile of release 1.3:
+the outline (die 187.92 x 185.76 um), every pin's name, layer and position,
+the supply pins, the orientations and the placement grid of sections 2 to 5
+are those of release 1.3, as the pin table ``constraints/hge_pins.txt``
+holds them and the floorplan check compares them. The function, register map,
+reset behaviour and cycle counts are unchanged, so a sample takes the same
+number of cycles and the block gives 20% more samples a second. The changes
+that the SoC sees are listed in the table below (run record "First full
+pass of hge_1g2", which is not signed off).
+
+=================== ===================================================================
+Item                Change in the grade
+=================== ===================================================================
+``core_clk``        833 ps; ``cfg_clk`` stays 5 ns and scan shift 10 ns
+Stream budgets      shares of the period, counted as in section 7.7: ``in_*`` 45%
+                    (374.9 ps), ``out_*`` 40% (333.2 ps), ``load_*`` 55% (458.2 ps);
+                    minimum 0 as before
+Other budgets       ``cfg_*`` 2.5 ns; ``core_rst_n`` and the ``core_clk`` scan ports
+                    40% of the period (333.2 ps); shift mode as in section 7
+Register port       the core-side reset figures of the interface, section 5.2, are
+                    four ``core_clk`` periods, 3.3 ns in the grade
+Insertion delay     ``core_clk`` 296.8 ps at SS, 223.2 ps at TT, 183.1 ps at FF; ``cfg_clk``
+                    302.3, 221.1 and 174.1 ps (SLVT tree buffers)
+Power, workload     66.6 mW at TT on the sustained workload at 1.2 GHz, 51.6 mW of it
+                    SRAM at 1.8 mW a macro on top of its Liberty power (estimates);
+                    346.3 nJ for the workload's 275 samples against 337.2 nJ at
+                    1.0 GHz
+IR drop             0.86% (6.0 mV) of the 2% per rail, with 1.8 mW a macro
+Scan chains         the 16 chains keep their ports; their flip-flops are those of the
+                    grade's placement, so chain lengths differ from release 1.3
+Views               the grade's GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC
+                    come from ``make views`` on main
+=================== ===================================================================
+
+The 1.0 GHz block stays release 1.3 (commit ``a4bb958``), which ``make
+release13`` rebuilds from its commit.
