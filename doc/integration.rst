@@ -634,8 +634,9 @@ are those of release 1.3, as the pin table ``constraints/hge_pins.txt``
 holds them and the floorplan check compares them. The function, register map,
 reset behaviour and cycle counts are unchanged, so a sample takes the same
 number of cycles and the block gives 20% more samples a second. The changes
-that the SoC sees are listed in the table below (run record "First full
-pass of hge_1g2", which is not signed off).
+that the SoC sees are listed in the table below (run record "Second full
+pass of hge_1g2", which gave SIGNOFF PASS but misses the grade's own
+register spread target, so it is not signed off).
 
 =================== ===================================================================
 Item                Change in the grade
@@ -648,13 +649,15 @@ Other budgets       ``cfg_*`` 2.5 ns; ``core_rst_n`` and the ``core_clk`` scan p
                     40% of the period (333.2 ps); shift mode as in section 7
 Register port       the core-side reset figures of the interface, section 5.2, are
                     four ``core_clk`` periods, 3.3 ns in the grade
-Insertion delay     ``core_clk`` 296.8 ps at SS, 223.2 ps at TT, 183.1 ps at FF; ``cfg_clk``
-                    302.3, 221.1 and 174.1 ps (SLVT tree buffers)
-Power, workload     66.6 mW at TT on the sustained workload at 1.2 GHz, 51.6 mW of it
+Insertion delay     ``core_clk`` 305.3 ps at SS, 229.5 ps at TT, 188.5 ps at FF; ``cfg_clk``
+                    306.1, 223.9 and 176.2 ps (SLVT tree buffers); the ``core_clk``
+                    registers spread over 56.6 ps at SS, and the registers on port
+                    paths lie within 34.9 ps of the mean
+Power, workload     66.7 mW at TT on the sustained workload at 1.2 GHz, 51.6 mW of it
                     SRAM at 1.8 mW a macro on top of its Liberty power (estimates);
-                    346.3 nJ for the workload's 275 samples against 337.2 nJ at
+                    346.7 nJ for the workload's 275 samples against 337.2 nJ at
                     1.0 GHz
-IR drop             0.86% (6.0 mV) of the 2% per rail, with 1.8 mW a macro
+IR drop             0.85% (6.0 mV) of the 2% per rail, with 1.8 mW a macro
 Scan chains         the 16 chains keep their ports; their flip-flops are those of the
                     grade's placement, so chain lengths differ from release 1.3
 Views               the grade's GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC

@@ -1030,8 +1030,12 @@ Scan input setup in func    the cells' SI check has an unconditional arc, so  6,
                             chain link with hold cells can then miss setup
 Scan ports                  release 1.3's pin heights, so a chain's first     15.6
                             and last flip-flops need not stand beside them
-Spread trim                 threshold swaps below the earliest gate move a    15.5
-                            group by under 1 ps a swap
+Register arrival spread     56.6 ps at SS against 40 ps on the second full    15.5
+                            pass (34.9 ps on the first): the cull's C1 gate
+                            drives 257 registers over 135 um of height under
+                            seven tree levels, the balance moves a group by
+                            its mean, and the trim only slows the earliest
+                            group, by under 1 ps a swap
 DRC coverage                the twenty further draws were not repeated on     15
                             the grade's layout
 =========================== ================================================= ============
