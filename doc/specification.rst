@@ -742,6 +742,11 @@ stages hold about 500 more flip-flops than the plan's four.
 12 Engineering change of release 1.2
 ====================================
 
+Sections 12 and 13 describe the ECOs of releases 1.2 and 1.3 as their
+commits (``6bbf917`` and ``a4bb958``) hold them. The files and make targets
+that they name are in those commits; main keeps only ``make release13``,
+which rebuilds release 1.3 and both of its bases from their commits.
+
 Release 1.2 adds CONTROL.CULL_BYPASS (interface, section 6.1) as an ECO on
 the final layout of release 1.1, whose placement, clock tree, pins and
 outline are kept. The RTL change is recorded against the frozen RTL of
