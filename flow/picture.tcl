@@ -88,7 +88,7 @@ dict for {name unit} $unit_of {
 # ============================================================================
 
 # Cells and macros only, without wires, grid or fill
-save_image -width 900 \
+save_image -width 640 \
     -area [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]] \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
