@@ -6,8 +6,10 @@
 Run 019: Second full pass of hge_1g2
 =====================================
 
-The second full pass took main at commit ``6f18e02`` from an empty build/flow
-(``make grt``, then ``make final report views``), with the three fixes of
+The second full pass took main at commit ``6f18e02`` (whose stage inputs are
+those of ``8eaddca``) in build/flow, where every stage ran again since the
+RTL had changed (``make grt``, then ``make final report views``), with the
+three fixes of
 run record "First full pass of hge_1g2": the Icarus form of the RTL, the
 setup threshold swaps of the ECO stage, and the fill stage. Sign-off ran
 with ``--record``, so that runs/signoff.csv gains the grade's row, and the

@@ -22,8 +22,8 @@ Main holds the 1.2 GHz grade `hge_1g2` of the block: RTL revision 2, the
 constraints at 833 ps, release 1.3's outline and pins from a committed pin
 table, and the flow from RTL to GDS under make. **The grade is not signed
 off, and release 2.0 is not made.** Its second full pass (run record
-"Second full pass of hge_1g2", built from commit `6f18e02` in an empty
-build folder) gave SIGNOFF PASS from `signoff run signoff/hge_1g2.toml
+"Second full pass of hge_1g2", commit `6f18e02`, every stage run again
+after the RTL changed) gave SIGNOFF PASS from `signoff run signoff/hge_1g2.toml
 --record`: 29 checks in both modes at every corner, six planted faults
 caught, and the grade's figures written to runs/signoff.csv. One of the
 project's own targets is missed: the core_clk register arrivals at SS
