@@ -70,6 +70,18 @@ registers stay within +25.5 ps at SS and +14.4 ps at FF of the mean, inside
 the core's height under one gate, which a gate for each half of the cull
 would split, and a balance that judges a group by its mean alone.
 
+The first was judged at the tree stage in a scratch tree, not on main: the
+lane data of the skid, C0, C1 and C2 registers took a gate for lanes 0 and 1
+(north) and one for lanes 2 and 3 (south), with the bench, the latency and
+the four-state checks passing. Placed and built to the tree stage on the
+same scripts, each half-group spread over at most 11.9 ps under three or
+four levels, against 14.9 to 23.6 ps under six or seven, and the balance
+window fell from 337.8 to 295.1 ps. The tree builder's ungated tree then
+came out 52.4 ps wide (278.1 to 330.4 ps, 9 to 10 levels) against 23.5 ps
+on the second pass, so the spread at the tree stage read 56.8 ps against
+49.4 ps. The split answers the cull's share; the ungated tree needs the
+balance to take its own spread in, which is the work that follows.
+
 Sign-off
 ========
 
