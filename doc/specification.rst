@@ -1041,8 +1041,10 @@ Register arrival spread     56.6 ps at SS against 40 ps on the second full    15
                             seven tree levels, the balance moves a group by
                             its mean, and the trim only slows the earliest
                             group, by under 1 ps a swap
-DRC coverage                the twenty further draws were not repeated on     15
-                            the grade's layout
+DRC coverage                the default draw and twenty further draws cover   15
+                            267 of the 361 windows of the second pass, all
+                            clean; 73 of the 94 left overlap an SRAM and 28
+                            lie on the edge
 =========================== ================================================= ============
 
 15 Speed grade hge_1g2

@@ -114,6 +114,18 @@ through all 16 chains and its rejection of two crossed chains, the latency
 check, the four-state reset check, the bypass rate run, the two COUNT_HOLD
 runs and the COUNT_HOLD mutants (9 of 9, and the mutated RTL rejected).
 
+DRC draws
+=========
+
+The twenty further draws (``flow/drc_seeds.sh``, seeds 1 to 20, each
+``signoff run --only drc --seed N`` with a folder of its own, two to six side
+by side with three cores each) ran on this layout. Every draw passed with 0
+markers beyond the stock rules. With the default draw of the sign-off run
+they cover 267 of the die's 361 windows of 10 um::
+
+    covered 267 of 361 windows
+    drc_missing: 94 windows never drawn: 57 overlap an SRAM, 12 lie on the die's edge, 16 both, 9 elsewhere
+
 Figures
 =======
 

@@ -71,7 +71,7 @@ source.
 | Mean insertion at SS | <= 325.3 ps | 305.3 ps | make tree-check |
 | Hold cells | <= 2,350 | 1,952 | make tree-check |
 | Spare cells | about 1%, every cell within about 30 um | 575 in 25 clusters, farthest cell 28.6 um (first pass) | make spare-map |
-| DRC, LVS | clean | 0 beyond stock rules in 73 windows; LVS clean | sign-off |
+| DRC, LVS | clean; the twenty further draws | 0 beyond stock rules in the default draw and in each of 20 further draws, 267 of 361 windows; LVS clean | sign-off; flow/drc_seeds.sh |
 | IR drop | <= 2% | 0.85% | sign-off, ir |
 | Power at TT, workload | reported | 66.7 mW | sign-off, power |
 | Placed cells | 58,000 planned, <= 116,000 | 51,342 (575 spare) | sign-off, placement |
@@ -136,8 +136,10 @@ Open, and known weaknesses:
   balance by a group's latest register, is the next attempt.
 - Release 2.0 is not made: no release run in a fresh clone, and `--release`
   with the planted faults has not been run on the grade.
-- The twenty further DRC draws have not been run on the grade's layout; the
-  default draw covers 73 of the 361 windows.
+- DRC windows: the default draw and the twenty further draws cover 267 of
+  the 361 windows of the second pass's layout, all with 0 markers beyond the
+  stock rules; of the 94 never drawn, 57 overlap an SRAM, 12 lie on the
+  die's edge, 16 both and 9 elsewhere.
 - The hand-off views are written by `make views` on each build, and the
   integration notes' section 12 gives the second pass's figures.
 - The hash products close by sizing and threshold alone, with the least
