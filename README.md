@@ -37,8 +37,8 @@ Icarus could not build, and on the missing record row, and each was fixed.
 The work list that set the RTL changes is run record "Work list at 833 ps",
 and the grade's specification is section 15 of the specification, with the
 review findings G12 to G16 in the design review. `bash .ci/run` passed on a
-clean clone of `fb84f8a` with an empty HOME; later commits change
-documents, records and the pending list only.
+clean clone of `fb84f8a` with an empty HOME in 12.7 minutes; later commits
+change documents, records, the pending list and the picture script only.
 
 Releases are named by commit. Release 1.3 (the 1.0 GHz block) is commit
 `a4bb958` (run record "Release 1.3"), release 1.2 is `6bbf917`, release 1.1
