@@ -256,6 +256,11 @@ estimate_parasitics -placement
 # Gate branches
 # ============================================================================
 
+# Registers far from their leaf buffer go to a nearer leaf of their branch
+# first, so that the balance below measures the branches as routed.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+estimate_parasitics -placement
+
 # The SRAM buffers add wire to the nets that they hang on, so the branches
 # are balanced with them in place.
 source [file join [file dirname [info script]] clock_balance.tcl]

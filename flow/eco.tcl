@@ -40,13 +40,20 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 # Clock trim by threshold swap
 # ============================================================================
 
-# The tree stage balances the gate branches on estimated wires, and a group
-# of registers can arrive up to 17 ps off its estimate once routed. While
-# the core_clk register arrivals at SS spread over more than 35 ps, the
-# clock buffers below the gate of the earliest group are swapped to the next
-# slower threshold, one level a round, nearest the gate first. This moves
-# the whole group and needs no new wiring. The ungated registers are not
-# trimmed.
+# The tree stage balances the gate branches on estimated wires, and a leaf
+# net's arrival moves by 22 to 45 ps from that estimate once routed, so the
+# core_clk register arrivals at SS come out wider than the tree stage left
+# them (run record "Second full pass of hge_1g2"). The clock buffer of each
+# leaf net whose earliest register lies more than the trim spread before
+# the latest register is swapped to a slower threshold (SLVT to LVT to RVT,
+# about 4 and 11 ps at SS), and where the leaf buffer has no slower flavour
+# left, the buffer above it, unless an SRAM or a clock gate hangs below.
+# The latest registers fix the window, since the tree's buffers are SLVT
+# and none can be made faster. A swap needs no new wiring, and is taken back
+# where the leaf's latest register would pass the window's end, or the worst
+# setup slack would fall below its margin or the worst hold slack at either
+# corner below zero, where they were not already. Registers of every branch
+# are trimmed, the ungated ones too.
 
 # Flavours of one footprint
 proc faster_master {name} {
@@ -79,49 +86,12 @@ proc slower_master {name} {
     return $master
 }
 
-set trim_spread 35.0
+set trim_spread  36.0
+set trim_setup    3.0
 
-proc register_group {iterm} {
-    set net [$iterm getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-# Clock buffers below a gate, level by level from the gate
-proc branch_levels {gate} {
-    set levels {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets] > 0} {
-        set level {}
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-                    continue
-                }
-                lappend level $inst
-                lappend next [[$inst findITerm Y] getNet]
-            }
-        }
-        if {[llength $level] > 0} {
-            lappend levels $level
-        }
-        set nets $next
-    }
-    return $levels
-}
-
-set groups {}
+# Leaf nets of core_clk: each net that drives register clock pins, with the
+# pins it drives
+set leaves [dict create]
 foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
@@ -132,53 +102,198 @@ foreach pin [sta::all_registers -clock_pins] {
     if {![dict exists $arrivals core_clk slow]} {
         continue
     }
-    dict lappend groups [register_group $iterm] $pin
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] $pin
+}
+
+proc trim_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+}
+
+proc trim_range {pins} {
+    set low ""
+    set high ""
+    foreach pin $pins {
+        set time [trim_arrival $pin]
+        if {$low eq "" || $time < $low} {
+            set low $time
+        }
+        if {$high eq "" || $time > $high} {
+            set high $time
+        }
+    }
+    return [list $low $high]
+}
+
+# Leaf nets below a clock buffer
+proc trim_leaves_below {inst} {
+    global leaves
+    set found {}
+    set queue [list [[$inst findITerm Y] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $leaves [$net getName]]} {
+            lappend found [$net getName]
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [$load getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend queue [[$load findITerm Y] getNet]
+            } elseif {[$master isBlock] || [string match ICG* [$master getName]]} {
+                # An SRAM or a clock gate below: not a buffer to trim
+                return ""
+            }
+        }
+    }
+    return $found
+}
+
+# Leaf net of each register
+set leaf_of [dict create]
+dict for {name pins} $leaves {
+    foreach pin $pins {
+        dict set leaf_of [get_full_name [get_cells -of_objects $pin]] $name
+    }
+}
+
+# Swapped buffers of a round whose registers start a path below the setup
+# margin, or end one below zero hold, where such paths were not there before
+proc trim_offenders {swapped_by_leaf setup_floor hold_floor} {
+    global leaf_of
+    set offenders [dict create]
+    foreach {side floor} [list max $setup_floor min $hold_floor] {
+        foreach end [find_timing_paths -path_delay $side -slack_max $floor \
+                -group_path_count 5000 -endpoint_path_count 1] {
+            foreach point {startpoint endpoint} {
+                set pin [get_property $end $point]
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $leaf_of $cell]} {
+                    set leaf [dict get $leaf_of $cell]
+                    if {[dict exists $swapped_by_leaf $leaf]} {
+                        dict set offenders [dict get $swapped_by_leaf $leaf] 1
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $offenders]
 }
 
 set trimmed 0
-for {set round 0} {$round < 40} {incr round} {
+set kept 0
+for {set round 0} {$round < 6} {incr round} {
     sta::worst_slack_cmd max
-    set low ""
-    set high ""
-    dict for {gate pins} $groups {
-        foreach pin $pins {
-            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-            set time [sta::time_sta_ui [dict get $arrivals core_clk slow]]
-            if {$low eq "" || $time < [lindex $low 0]} {
-                set low [list $time $gate]
-            }
-            if {$high eq "" || $time > $high} {
-                set high $time
-            }
+    set ranges [dict create]
+    set earliest ""
+    set latest ""
+    dict for {name pins} $leaves {
+        set range [trim_range $pins]
+        dict set ranges $name $range
+        lassign $range low high
+        if {$earliest eq "" || $low < $earliest} {
+            set earliest $low
+        }
+        if {$latest eq "" || $high > $latest} {
+            set latest $high
         }
     }
-    lassign $low earliest gate
-    puts [format "eco: clock trim, round %d: core_clk registers at SS from %.1f to %.1f ps" $round $earliest $high]
-    if {$high - $earliest <= $trim_spread || $gate eq ""} {
+    set bound [expr {$latest - $trim_spread}]
+    puts [format "eco: clock trim, round %d: core_clk registers at SS from %.1f to %.1f ps" \
+        $round $earliest $latest]
+    if {$latest - $earliest <= $trim_spread} {
         break
     }
 
-    # The shallowest level that still has a slower flavour
-    set swapped 0
-    foreach level [branch_levels $gate] {
-        foreach inst $level {
-            set slower [slower_master [[$inst getMaster] getName]]
-            if {$slower ne ""} {
-                $inst swapMaster $slower
-                incr swapped
+    # One step for each buffer a round
+    set chosen [dict create]
+    set swapped_by_leaf [dict create]
+    dict for {name range} $ranges {
+        if {[lindex $range 0] >= $bound} {
+            continue
+        }
+        set buffer [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+        set below [list $name]
+        while {[slower_master [[$buffer getMaster] getName]] eq ""} {
+            set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set buffer ""
+                break
+            }
+            set buffer [$driver getInst]
+            set below [trim_leaves_below $buffer]
+            if {[llength $below] == 0} {
+                set buffer ""
+                break
             }
         }
-        if {$swapped > 0} {
+        if {$buffer eq ""} {
+            continue
+        }
+        dict set chosen [$buffer getName] [list $buffer [$buffer getMaster] $below]
+        foreach leaf $below {
+            dict set swapped_by_leaf $leaf [$buffer getName]
+        }
+    }
+    if {[dict size $chosen] == 0} {
+        break
+    }
+
+    set setup_floor [expr {min([worst_slack -max], $trim_setup)}]
+    set hold_floor  [expr {min([worst_slack -min], 0.0)}]
+    dict for {name choice} $chosen {
+        lassign $choice buffer master below
+        $buffer swapMaster [slower_master [$master getName]]
+    }
+
+    # Taken back: a buffer whose leaves now pass the window's end, then the
+    # buffers at either end of a path below the floors, until none is left
+    sta::worst_slack_cmd max
+    set back {}
+    dict for {name choice} $chosen {
+        lassign $choice buffer master below
+        foreach leaf $below {
+            if {[lindex [trim_range [dict get $leaves $leaf]] 1] > $latest} {
+                lappend back $name
+                break
+            }
+        }
+    }
+    for {set pass 0} {$pass < 5} {incr pass} {
+        foreach name $back {
+            lassign [dict get $chosen $name] buffer master below
+            $buffer swapMaster $master
+            dict unset chosen $name
+            foreach leaf $below {
+                dict unset swapped_by_leaf $leaf
+            }
+            incr kept
+        }
+        set back [trim_offenders $swapped_by_leaf $setup_floor $hold_floor]
+        if {[llength $back] == 0} {
             break
         }
     }
-    puts "eco: clock trim, [$gate getName]: $swapped buffers swapped to a slower threshold"
-    if {$swapped == 0} {
+    if {[llength $back] > 0} {
+        error "eco: clock trim left paths below the floors after five passes"
+    }
+    puts "eco: clock trim, round $round: [dict size $chosen] buffers swapped to a slower threshold"
+    incr trimmed [dict size $chosen]
+    if {[dict size $chosen] == 0} {
         break
     }
-    incr trimmed $swapped
 }
-puts "eco: $trimmed clock buffers trimmed"
+puts "eco: $trimmed clock buffers trimmed, $kept swaps taken back"
 
 # ============================================================================
 # Hold by threshold swap

@@ -7,7 +7,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_file $::env(SDC)
 
 # Last stage of the layout, which the reports, views and checks read
-set final $build/[expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "11_eco"}]
+set final $build/[expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "7_eco"}]
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads

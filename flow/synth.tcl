@@ -50,7 +50,7 @@ foreach pattern $dont_use {
 # Read the RTL
 # ----------------------------------------------------------------------------
 
-set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "designs/hge_1g2.json"}]
 if {[file exists $design_file]} {
     set channel [open $design_file]
     set design [json::json2dict [read $channel]]
