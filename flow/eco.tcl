@@ -192,7 +192,7 @@ proc trim_offenders {swapped_by_leaf setup_floor hold_floor} {
 
 set trimmed 0
 set kept 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
     sta::worst_slack_cmd max
     set ranges [dict create]
     set earliest ""
