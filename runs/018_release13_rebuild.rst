@@ -40,3 +40,24 @@ beside the grade's second detailed route, so this run does not meet the
 rule that the rebuild runs beside no other detailed route, and it is to be
 repeated alone before release 2.0. Its layout matches the release's all the
 same.
+
+Metal stage repeated alone
+==========================
+
+The metal stage was then run again with no other detailed route on the
+machine: its stamp was removed and ``make release13`` was run, so that the
+stages of releases 1.1 and 1.2, whose routes had run alone, stood from their
+stamps. The metal route took 766.1 s at 10.4 GB peak. Its route database
+came out byte-equal to the earlier one: the stamp of the next stage, which
+holds a hash of that database among its inputs, did not change, so the
+final and GDS stages of release 1.3 were not run again. The three digests
+hold::
+
+    eco_route13: clean after round 3
+    gds_digest: PASS build/base/flow/9_eco.gds equals the recorded layout but for time stamps
+    gds_digest: PASS build/base/src/build/base/flow/7_eco.gds equals the recorded layout but for time stamps
+    gds_digest: PASS build/release13/flow/11_eco.gds equals the recorded layout but for time stamps
+
+With this, every detailed route of the rebuild has run with no other
+detailed route beside it. No locked limits were beside the folder, and the
+target runs no sign-off, so no lock check applied.
