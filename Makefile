@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts grt route fill eco final report views worklist tree-check picture \
-        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread scan-margin clean-flow FORCE
+        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -217,6 +217,16 @@ scan-hold: final
 # Clock arrivals of the core_clk registers by clock gate on the final layout
 clock-spread: final
 	CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef $(OPENROAD) -log $(FLOW_BUILD)/clock_spread.log flow/clock_spread.tcl
+
+# Leaf-net arrivals at SS: the tree stage's placement estimate against the
+# final extraction, and how far each leaf moved between them
+clock-leaves: final
+	CLOCK_DB=$(FLOW_BUILD)/6_cts.odb LEAF_OUT=$(FLOW_BUILD)/clock_leaves_cts.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/clock_leaves_cts.log flow/clock_leaves.tcl
+	CLOCK_DB=$(FLOW_BUILD)/$(FINAL).odb CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef LEAF_OUT=$(FLOW_BUILD)/clock_leaves_final.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/clock_leaves_final.log flow/clock_leaves.tcl
+	python3 flow/clock_leaves.py $(FLOW_BUILD)/clock_leaves_cts.txt $(FLOW_BUILD)/clock_leaves_final.txt \
+	    | tee $(FLOW_BUILD)/clock_leaves.txt
 
 # The grade's tree targets on the final layout: spread, mean insertion and
 # the port-path window from the extraction, and the hold cells; each check is

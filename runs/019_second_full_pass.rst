@@ -151,3 +151,24 @@ Power at TT, workload               55.58 mW      66.61 mW      66.68 mW
 Workload energy (275 samples)       337.2 nJ      346.3 nJ      346.7 nJ
 IR drop                             0.73%         0.86%         0.85%
 =================================== ============= ============= =============
+
+Leaf nets, measured afterwards
+==============================
+
+``flow/clock_leaves.tcl`` (``make clock-leaves``), written after this pass,
+was run on this pass's databases, kept in a folder of their own: the tree
+stage's database with placement estimates, and the final one with its
+extraction. Between the two, each of the 1,126 leaf nets' earliest register
+arrival at SS moved earlier by 23.6 to 45.7 ps, a range of 22.1 ps::
+
+    leaf nets in both: 1126 (tree stage 1126, final 1126)
+    earliest arrival moved from -45.7 to -23.6 ps, a range of 22.1 ps
+
+So a balance judged on the tree stage's estimate cannot hold the spread to a
+few ps; the final balance has to be made on the extracted layout. On the
+final layout a leaf net's registers lay within about 1 ps of each other,
+with one exception: ``cull.c1_present[3]_reg`` hung on a leaf buffer 56.6 um
+away, at 340.2 ps, the latest register of all, against 330.8 ps for the
+latest of any other leaf. About a hundred registers lay more than 20 um
+from their leaf buffer, at the tree stage as on the final layout. Run record
+"Third full pass of hge_1g2" takes up both.
