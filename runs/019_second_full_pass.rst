@@ -169,6 +169,7 @@ few ps; the final balance has to be made on the extracted layout. On the
 final layout a leaf net's registers lay within about 1 ps of each other,
 with one exception: ``cull.c1_present[3]_reg`` hung on a leaf buffer 56.6 um
 away, at 340.2 ps, the latest register of all, against 330.8 ps for the
-latest of any other leaf. About a hundred registers lay more than 20 um
-from their leaf buffer, at the tree stage as on the final layout. Run record
-"Third full pass of hge_1g2" takes up both.
+latest of any other leaf. The third pass's tree stage, which builds the
+same tree from the same placement before it moves any register, counted 100
+registers more than 20 um from their leaf buffer. Run record "Third full
+pass of hge_1g2" takes up both.
