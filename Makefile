@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts grt route fill eco final report views worklist tree-check picture \
-        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves scan-margin clean-flow FORCE
+        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split scan-margin clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -217,6 +217,11 @@ scan-hold: final
 # Clock arrivals of the core_clk registers by clock gate on the final layout
 clock-spread: final
 	CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef $(OPENROAD) -log $(FLOW_BUILD)/clock_spread.log flow/clock_spread.tcl
+
+# Sign-off's workload power by unit, with the clock tree and hold cells
+power-split: final
+	$(OPENROAD) -log $(FLOW_BUILD)/power_units.log flow/power_units.tcl
+	python3 flow/power_split.py build/signoff/hge_1g2 $(FLOW_BUILD)/units.tsv | tee $(FLOW_BUILD)/power_split.txt
 
 # Leaf-net arrivals at SS: the tree stage's placement estimate against the
 # final extraction, and how far each leaf moved between them

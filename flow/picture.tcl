@@ -19,63 +19,15 @@ set die   [$block getDieArea]
 # Unit of each cell
 # ============================================================================
 
-# Registers keep their unit in their names. A gate takes the unit of the
-# first named cell that it drives or is driven by, over a few passes. Clock
-# buffers, hold cells, fill and taps keep none and stay grey.
+# The unit of each cell as flow/units.tcl finds it; clock buffers, hold
+# cells, fill and taps stay grey. Macros are drawn with their names.
+source [file join [file dirname [info script]] units.tcl]
 set group_of {cull 0 compact 1 hash 2 gather 3 interp 4 load 5 regs 6 cfg_port 6 spare 7}
-
-proc named_unit {inst} {
-    if {[regexp {^\\?(cull|compact|hash|gather|interp|load|regs|cfg_port)[.\[]} [$inst getName] -> unit]} {
-        return $unit
+lassign [unit_map $block] unit_of open
+foreach name [dict keys $unit_of] {
+    if {[[[$block findInst $name] getMaster] isBlock]} {
+        dict unset unit_of $name
     }
-    if {[string match spare_* [$inst getName]]} {
-        return spare
-    }
-    return ""
-}
-
-set unit_of [dict create]
-set open {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
-    set unit [named_unit $inst]
-    if {$unit ne ""} {
-        dict set unit_of [$inst getName] $unit
-    } elseif {![regexp {^(HB|FILLER|TAPCELL)} [$master getName]] && ![string match clk* [$inst getName]]} {
-        lappend open $inst
-    }
-}
-
-for {set pass 0} {$pass < 6 && [llength $open] > 0} {incr pass} {
-    set still {}
-    foreach inst $open {
-        set found ""
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set name [[$other getInst] getName]
-                if {[dict exists $unit_of $name] && [dict get $unit_of $name] ne "spare"} {
-                    set found [dict get $unit_of $name]
-                    break
-                }
-            }
-            if {$found ne ""} {
-                break
-            }
-        }
-        if {$found eq ""} {
-            lappend still $inst
-        } else {
-            dict set unit_of [$inst getName] $found
-        }
-    }
-    set open $still
 }
 puts "picture: [dict size $unit_of] cells by unit, [llength $open] left grey"
 
