@@ -634,9 +634,9 @@ are those of release 1.3, as the pin table ``constraints/hge_pins.txt``
 holds them and the floorplan check compares them. The function, register map,
 reset behaviour and cycle counts are unchanged, so a sample takes the same
 number of cycles and the block gives 20% more samples a second. The changes
-that the SoC sees are listed in the table below (run record "Second full
-pass of hge_1g2", which gave SIGNOFF PASS but misses the grade's own
-register spread target, so it is not signed off).
+that the SoC sees are listed in the table below (run record "Third full
+pass of hge_1g2", which gave SIGNOFF PASS with every target of the grade
+met; run record "Release 2.0" holds the release run once made).
 
 =================== ===================================================================
 Item                Change in the grade
@@ -649,13 +649,13 @@ Other budgets       ``cfg_*`` 2.5 ns; ``core_rst_n`` and the ``core_clk`` scan p
                     40% of the period (333.2 ps); shift mode as in section 7
 Register port       the core-side reset figures of the interface, section 5.2, are
                     four ``core_clk`` periods, 3.3 ns in the grade
-Insertion delay     ``core_clk`` 305.3 ps at SS, 229.5 ps at TT, 188.5 ps at FF; ``cfg_clk``
+Insertion delay     ``core_clk`` 305.3 ps at SS, 229.3 ps at TT, 188.2 ps at FF; ``cfg_clk``
                     306.1, 223.9 and 176.2 ps (SLVT tree buffers); the ``core_clk``
-                    registers spread over 56.6 ps at SS, and the registers on port
-                    paths lie within 34.9 ps of the mean
-Power, workload     66.7 mW at TT on the sustained workload at 1.2 GHz, 51.6 mW of it
+                    registers spread over 36.0 ps at SS, and the registers on port
+                    paths lie within 22.2 ps of the mean
+Power, workload     66.6 mW at TT on the sustained workload at 1.2 GHz, 51.6 mW of it
                     SRAM at 1.8 mW a macro on top of its Liberty power (estimates);
-                    346.7 nJ for the workload's 275 samples against 337.2 nJ at
+                    346.2 nJ for the workload's 275 samples against 337.2 nJ at
                     1.0 GHz
 IR drop             0.85% (6.0 mV) of the 2% per rail, with 1.8 mW a macro
 Scan chains         the 16 chains keep their ports; their flip-flops are those of the

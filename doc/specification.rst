@@ -975,7 +975,7 @@ side take them (section 2.8, the ``qualified`` crossing of the sign-off
 configuration).
 
 14 Known weaknesses
-==================
+===================
 
 The final layout of release 1.3 meets every target, with the weaknesses in
 the table below (run records "CONTROL.COUNT_HOLD as a metal-only ECO on 1.2"
@@ -1004,9 +1004,9 @@ Core reset and counters     the change request asked that a core reset clear  2.
 CULL_BYPASS in traffic      no case can show whether a batch mixes the two    2.2
                             values, since only batches that cull alike under
                             both may pass during a write
-COUNT_HOLD in traffic       counts after a write of COUNT_HOLD with events in  interface
-                            flight are not checked by the bench (mask 0), as  6.3
-                            the interface leaves those events free
+COUNT_HOLD in traffic       counts after a write of COUNT_HOLD with events    interface
+                            in flight are not checked by the bench (mask 0),  6.3
+                            as the interface leaves those events free
 Register arrival spread     44.2 ps at SS over the 94 clock gates (run record 6
                             "Release 1.2"); the tree stage's estimate of a
                             group can be 17 ps off
@@ -1021,8 +1021,8 @@ DRC coverage                the default draw and twenty further draws cover
 =========================== ================================================= ============
 
 The grade ``hge_1g2`` of section 15 has the further weaknesses in the table
-below (run records "First full pass of hge_1g2" and "Second full pass of
-hge_1g2").
+below (run records "First full pass of hge_1g2", "Second full pass of
+hge_1g2" and "Third full pass of hge_1g2").
 
 =========================== ================================================= ============
 Weakness                    Figure                                            Section
@@ -1035,12 +1035,14 @@ Scan input setup in func    the cells' SI check has an unconditional arc, so  6,
                             chain link with hold cells can then miss setup
 Scan ports                  release 1.3's pin heights, so a chain's first     15.6
                             and last flip-flops need not stand beside them
-Register arrival spread     56.6 ps at SS against 40 ps on the second full    15.5
-                            pass (34.9 ps on the first): the cull's C1 gate
-                            drives 257 registers over 135 um of height under
-                            seven tree levels, the balance moves a group by
-                            its mean, and the trim only slows the earliest
-                            group, by under 1 ps a swap
+Register arrival spread     met at 36.0 ps at SS only through the ECO stage's  15.5
+                            leaf trim on the extracted layout, which can only
+                            slow a leaf; the tree stage estimated 44.2 ps, so
+                            a layout whose latest register comes later than
+                            the trim can follow would miss the 40 ps target
+Setup margin                +3.3 ps at SS on the third full pass, since the   15.2, 15.5
+                            ECO stage's setup swaps and the trim's guard stop
+                            at 3 ps
 DRC coverage                the default draw and twenty further draws cover   15
                             267 of the 361 windows of the second pass, all
                             clean; 73 of the 94 left overlap an SRAM and 28
@@ -1182,9 +1184,30 @@ against 333 ps with SLVT buffers, and needed 2,102 hold cells there against
 arrival spread of at most 40 ps over the ``core_clk`` registers, a mean
 insertion of at most 325.3 ps and at most 2,350 hold cells (release 1.1's
 targets). Sign-off holds every register on a port path within 5% of the
-period (41.7 ps) of the mean arrival at every corner, so the ECO stage trims
-the spread while it is above 35 ps, and the target for port-path registers
-is 35 ps at every corner.
+period (41.7 ps) of the mean arrival at every corner, and the target for
+port-path registers is 35 ps at every corner.
+
+The tree builder leaves about a hundred registers more than 20 um from the
+buffer of their leaf net, and between the tree stage's estimate and the
+extracted layout the leaf nets' arrivals move by different amounts, over a
+range of about 22 ps (run records "Second full pass of hge_1g2" and "Third
+full pass of hge_1g2"). So the spread is made in two places:
+
+- at the tree stage, before the balance of the gate groups, a register more
+  than 20 um from its leaf buffer moves to the leaf net of its own branch
+  (the same clock gate, or the same clock port) whose buffer lies nearest,
+  where that one is at least 10 um nearer. All leaves of a branch carry the
+  same clock.
+- in the ECO stage, on the extracted layout, the buffer of each leaf net
+  whose earliest register lies more than 36 ps before the latest register
+  is swapped one threshold slower, or the buffer above it once the leaf
+  buffer is RVT, unless an SRAM or a clock gate hangs below; a swap that
+  would pass the latest register, or leave a new setup path under 3 ps or a
+  new hold path under 0 ps, is taken back. The tree's buffers are SLVT, so
+  the latest register sets the window and nothing is made faster.
+
+The third full pass met the spread at 36.0 ps, with the mean at 305.3 ps
+and the port-path registers within 22.2 ps of it.
 
 15.6 Floorplan and pins
 -----------------------
