@@ -143,6 +143,16 @@ Sign-off
 DRC ran on the default draw of 73 windows: 0 markers beyond the stock
 rules, 36,873 stock markers.
 
+``make own-checks`` then ran to its end without an error: the floorplan
+check (15 of 15 items, pins and outline included), the tree targets above
+and their failing copies, the SLVT share (19.1%, at most 35%), the scan
+shift through all 16 chains and its rejection of two crossed chains, the
+latency check (round trip 3 cycles), the four-state reset check, the bypass
+rate run, the two COUNT_HOLD runs and the COUNT_HOLD mutants (9 of 9, and
+the mutated RTL rejected). ``make spare-map`` found the 25 clusters with
+the farthest cell 28.6 um from one (``sram_clock_2_buffer``), as on the
+second pass.
+
 Power by unit
 =============
 
