@@ -153,6 +153,20 @@ the mutated RTL rejected). ``make spare-map`` found the 25 clusters with
 the farthest cell 28.6 um from one (``sram_clock_2_buffer``), as on the
 second pass.
 
+Release bars
+============
+
+``signoff run signoff/hge_1g2.toml --release`` on the same build, in a
+folder of its own::
+
+    PASS  faults       9 of 9 items passed, 273 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hge_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All nine planted faults were caught, the three that are planted only at a
+release (two crossed scan chains, a mirrored feature bank, and every LVT
+cell made SLVT) among them, and the record matched the figures written above.
+
 Power by unit
 =============
 
