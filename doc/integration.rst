@@ -634,9 +634,8 @@ are those of release 1.3, as the pin table ``constraints/hge_pins.txt``
 holds them and the floorplan check compares them. The function, register map,
 reset behaviour and cycle counts are unchanged, so a sample takes the same
 number of cycles and the block gives 20% more samples a second. The changes
-that the SoC sees are listed in the table below (run record "Third full
-pass of hge_1g2", which gave SIGNOFF PASS with every target of the grade
-met; run record "Release 2.0" holds the release run once made).
+that the SoC sees are listed in the table below (release 2.0, commit
+``84a1537``, run record "Release 2.0", with every target of the grade met).
 
 =================== ===================================================================
 Item                Change in the grade
@@ -661,7 +660,7 @@ IR drop             0.85% (6.0 mV) of the 2% per rail, with 1.8 mW a macro
 Scan chains         the 16 chains keep their ports; their flip-flops are those of the
                     grade's placement, so chain lengths differ from release 1.3
 Views               the grade's GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC
-                    come from ``make views`` on main
+                    come from ``make views`` on a build of release 2.0
 =================== ===================================================================
 
 The 1.0 GHz block stays release 1.3 (commit ``a4bb958``), which ``make

@@ -1044,8 +1044,8 @@ Setup margin                +3.3 ps at SS on the third full pass, since the   15
                             ECO stage's setup swaps and the trim's guard stop
                             at 3 ps
 DRC coverage                the default draw and twenty further draws cover   15
-                            267 of the 361 windows of the second pass, all
-                            clean; 73 of the 94 left overlap an SRAM and 28
+                            268 of the 361 windows of release 2.0, all
+                            clean; 72 of the 93 left overlap an SRAM and 28
                             lie on the edge
 =========================== ================================================= ============
 

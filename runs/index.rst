@@ -34,4 +34,5 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 018 Release 1.3 rebuilt from its commit GDS       n/a    n/a    n/a     n/a      n/a     8,211         GDS digests of 1.1 to 1.3 hold
 019 Second full pass of hge_1g2         sign-off  +6.9   0      +3.1    0        0       8,106         SIGNOFF PASS, spread missed
 020 Third full pass of hge_1g2          sign-off  +3.3   0      +3.1    0        0       8,104         SIGNOFF PASS, spread 36.0
+021 Release 2.0                         release   +3.3   0      +3.1    0        0       8,104         SIGNOFF PASS, 9 faults caught
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

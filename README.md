@@ -11,26 +11,25 @@ the pins of release 1.3; release 1.3 stays the 1.0 GHz block.
 ![layout by unit](runs/hge_units.png) ![congestion at global route](runs/hge_congestion.png)
 
 The left picture shows the final layout of the grade's third full pass
-(run record "Third full pass of hge_1g2") without wires: cull green,
+(run record "Third full pass of hge_1g2"), which is release 2.0's layout,
+without wires: cull green,
 compact yellow, hash cyan, gather magenta, interpolator red, register block
 purple, load dark green, spare clusters blue, macros with their names. The
 right one is the congestion map of the same run's global route.
 
 ## Status
 
-Main holds the 1.2 GHz grade `hge_1g2` of the block: RTL revision 2, the
-constraints at 833 ps, release 1.3's outline and pins from a committed pin
-table, and the flow from RTL to GDS under make. Its third full pass (run
-record "Third full pass of hge_1g2", every stage run again from synthesis
-on the scripts of this commit) gave SIGNOFF PASS from `signoff run
-signoff/hge_1g2.toml --record`, 29 checks in both modes at every corner
-with six planted faults caught, and every own check passed (`make
-own-checks`). `signoff run signoff/hge_1g2.toml --release` on that build
-gave SIGNOFF PASS with 30 checks, all nine planted faults caught and the
-record's 17 figures matched. Every target of the grade is met;
+**Release 2.0 is commit `84a1537`** (run record "Release 2.0"): the 1.2 GHz
+grade `hge_1g2` of the block, RTL revision 2 at 833 ps in the outline and
+with the pins of release 1.3. `make signoff` in a fresh clone of that
+commit, beside the locked limits, with an empty build and an empty HOME,
+gave SIGNOFF PASS (30 checks in both modes at every corner, the lock, six
+planted faults and the record's 17 figures among them) and every own check
+passed; `signoff run signoff/hge_1g2.toml --release` on that build gave
+SIGNOFF PASS with all nine planted faults caught. Every database of that
+build equals the trial's (run record "Third full pass of hge_1g2"), and its
+GDS digest is runs/release_2.0_gds.sha256. Every target of the grade is met;
 signoff/pending is empty.
-The release run of 2.0, `make signoff` in a fresh clone followed by
-`--release`, is recorded in run record "Release 2.0" once made.
 
 The spread target of 40 ps took three attempts: the second pass balanced
 the gate groups by their mean at the tree stage (56.6 ps); a gate for each
@@ -42,12 +41,12 @@ trims each early leaf by threshold swap on the extracted layout (36.0 ps).
 The work list that set the RTL changes is run record "Work list at 833 ps",
 and the grade's specification is section 15 of the specification, with the
 review findings G12 to G16 in the design review. `bash .ci/run` passed on a
-clean clone of `fb84f8a` with an empty HOME in 12.7 minutes, and CI passed
-at `6ebd298` in 12.2 minutes.
+clean clone of `84a1537` with an empty HOME in 12.4 minutes.
 
-Releases are named by commit. Release 1.3 (the 1.0 GHz block) is commit
-`a4bb958` (run record "Release 1.3"), release 1.2 is `6bbf917`, release 1.1
-is `91ad74f` and release 1.0 is `c0c55d5`. `make release13` rebuilds release
+Releases are named by commit. Release 2.0 (the 1.2 GHz grade) is commit
+`84a1537`, release 1.3 (the 1.0 GHz block) is commit `a4bb958` (run record
+"Release 1.3"), release 1.2 is `6bbf917`, release 1.1 is `91ad74f` and
+release 1.0 is `c0c55d5`. `make release13` rebuilds release
 1.3 from its commit in build/release13/, which rebuilds releases 1.2 and 1.1
 inside it, and checks its GDS against runs/release_1.3_gds.sha256 (run
 record "Release 1.3 rebuilt from its commit": all three digests hold, and
@@ -55,7 +54,8 @@ every detailed route of the rebuild ran with no other route beside it).
 Figures that rest on the SRAM's typical-only timing view or its assumed
 power are estimates.
 
-The figures below come from the third full pass unless a row names another
+The figures below come from the release build of 2.0 (commit `84a1537`),
+which repeated the third full pass exactly, unless a row names another
 source.
 
 | Target of the grade | Limit | Measured | Source |
@@ -76,14 +76,14 @@ source.
 | Mean insertion at SS | <= 325.3 ps | 305.3 ps | make tree-check |
 | Hold cells | <= 2,350 | 1,943 | make tree-check |
 | Spare cells | about 1%, every cell within about 30 um | 575 in 25 clusters, farthest cell 28.6 um | make spare-map |
-| DRC, LVS | clean; the twenty further draws | 0 markers beyond the stock rules in the default draw of 73 windows; LVS clean; the twenty further draws on this layout run beside the release run (run record "Release 2.0") | sign-off; flow/drc_seeds.sh |
+| DRC, LVS | clean; the twenty further draws | 0 markers beyond the stock rules in the default draw and in each of 20 further draws, 268 of 361 windows; LVS clean | sign-off; flow/drc_seeds.sh |
 | IR drop | <= 2% | 0.85% | sign-off, ir |
 | Power at TT, workload | reported, with the split by unit | 66.6 mW, 51.6 mW of it SRAM (estimate) | sign-off, power; make power-split |
 | Placed cells | 58,000 planned, <= 116,000 | 51,329 (575 spare) | sign-off, placement |
 
-The table below sets release 1.3 beside the grade's third full pass.
+The table below sets release 1.3 beside release 2.0.
 
-| Figure | 1.3 (`a4bb958`) | hge_1g2, third pass |
+| Figure | 1.3 (`a4bb958`) | 2.0 (`84a1537`) |
 |---|---|---|
 | Period | 1,000 ps | 833 ps |
 | Setup, func SS | +31.1 ps | +3.3 ps |
@@ -125,9 +125,11 @@ Closed:
   and is seen failing under limits the layout cannot meet.
 - Spare clusters as release 1.2 placed them, made in the flow after global
   placement; the ECO stage swaps thresholds for setup as well as hold.
-- The grade's full pass to SIGNOFF PASS with every own check (run record
-  "Third full pass of hge_1g2"), its figures in runs/signoff.csv, and the
-  workload power split by unit (`make power-split`).
+- Release 2.0 (run record "Release 2.0"): the grade's trial build to
+  SIGNOFF PASS with every own check and the release bars (run record "Third
+  full pass of hge_1g2"), its figures in runs/signoff.csv, the release run
+  in a fresh clone, the twenty further DRC draws, and the workload power
+  split by unit (`make power-split`).
 - CI on the grade (`bash .ci/run`): bench, coverage and mutants through
   sign-off, the flow through placement, `signoff run --early`, and the
   floorplan with pins, Vt, scan-shift, latency and four-state checks.
@@ -137,13 +139,11 @@ Closed:
   congestion map of the global route.
 
 Open, and known weaknesses:
-- Release 2.0 is made by `make signoff` in a fresh clone of the release
-  commit and `signoff run signoff/hge_1g2.toml --release` on that build; run
-  record "Release 2.0" holds the result once made.
-- The twenty further DRC draws on the third pass's layout run beside the
-  release run; on the second pass's layout they covered 267 of the 361
-  windows, all clean beyond the stock rules, and of the 94 never drawn, 57
-  overlap an SRAM, 12 lie on the die's edge, 16 both and 9 elsewhere.
+- DRC windows: the default draw and the twenty further draws cover 268 of
+  the 361 windows of release 2.0's layout, all with 0 markers beyond the
+  stock rules; of the 93 never drawn, 56 overlap an SRAM, 12 lie on the
+  die's edge, 16 both and 9 elsewhere, and only the router's own check ran
+  there.
 - Setup keeps +3.3 ps at SS, less than the second pass's +6.9 ps, since the
   ECO stage's setup swaps stop at 3 ps.
 - The hash products close by sizing and threshold alone, with the least
