@@ -6,7 +6,7 @@
 Run 015: Release 1.3
 =========================================
 
-``make signoff`` was run in a fresh clone of ``a4bb958`` (``/work/release13``)
+``make signoff`` was run in a fresh clone of the release commit ``a4bb958``
 with an empty build folder and an empty home folder, and the clone stayed
 on that commit from start to end; no file came into it from elsewhere. The
 run took 2 hours 58 minutes at 26.4 GB (10,711 s, 00:04 to 03:03), beside
@@ -41,9 +41,10 @@ metal-only ECO on 1.2"::
     eco_route13: clean after round 3
 
 The route stage took 877 s at 10.4 GB. Its GDS equals the trial's, and the
-digest is recorded in ``runs/release_1.3_gds.sha256``::
+digest is recorded in ``runs/release_1.3_gds.sha256`` (the path is given
+here from the clone's root)::
 
-    gds_digest: PASS /work/release13/build/flow/11_eco.gds equals the recorded layout but for time stamps
+    gds_digest: PASS build/flow/11_eco.gds equals the recorded layout but for time stamps
 
 Sign-off
 ========
