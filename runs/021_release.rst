@@ -108,7 +108,10 @@ classes the others::
     covered 268 of 361 windows
     drc_missing: 93 windows never drawn: 56 overlap an SRAM, 12 lie on the die's edge, 16 both, 9 elsewhere
 
-No rule check of sign-off ran on those 93 windows; the router's own check
+Each draw checks a fifth of the die's windows (73), chosen by its seed, so
+21 draws reach 268 distinct windows and leave 93 that no draw chose; the
+SRAM and edge windows were not excluded by anything of the project's. No
+rule check of sign-off ran on those 93 windows; the router's own check
 in the route stage (0 violations) is the only one there. Sign-off reads an
 SRAM as a black box of its LEF pins.
 
