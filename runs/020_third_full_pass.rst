@@ -189,6 +189,9 @@ that it drives or is driven by)::
     left over                     0.00              0.0%
 
 The SRAMs take 51.6 mW of the 66.6 mW, and their figures are estimates.
+``flow/power_split.py`` was run once with an empty unit table and stopped
+(``power_split: no instance in /dev/null``), and ``flow/clock_leaves.py``
+once with a table holding a line it cannot parse, and stopped on it.
 
 Figures
 =======
