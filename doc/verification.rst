@@ -21,7 +21,7 @@ checks the port protocols, the registers and the throughput figures.
 ============
 
 The bench has the runs in the table below. Together they take under 40 s in
-Verilator. The last three runs are given to sign-off as extra bench runs, since the
+Verilator. The last four runs are given to sign-off as extra bench runs, since the
 design description holds twelve runs at most. Sign-off leaves an extra bench
 out at a release, so ``make own-checks`` runs them as well.
 
@@ -59,6 +59,9 @@ test=hold                           CONTROL.COUNT_HOLD over whole frames (every 
                                     of each counter
 test=hold_reset                     core resets while held (counts and COUNT_HOLD kept, also in
                                     mid-traffic), writes in traffic, register port resets while held
+test=reset_load                     new table words right after register port resets of 2 to 11
+                                    cycles, the first of each taken while the core side is still
+                                    flushed, then traffic whose samples read every one of them
 =================================== ===================================================================
 
 3 Case files
@@ -121,7 +124,9 @@ the bench then moves on to the next section.
 Sign-off plants each fault in the table below in a copy of the project and
 its build, and the named check must then fail where it passed before. The
 patches are kept in ``tests/cases/faults/``, and the scripts that link a
-netlist database or edit the final database are in ``tests/faults/``. The
+netlist database or edit the final database are in ``tests/faults/``. An
+extra bench run is no item of sign-off's bench check, so the run that catches
+``flushed_sram_gate`` is named as the fault's command. The
 last three faults need the routed layout, so they are planted only at a
 release. The kit's fakeram model is not used for the first fault, because
 sign-off corrects its OR write before simulation. The project's own SRAM
@@ -137,6 +142,8 @@ core_reset_registers    core reset clears RES0 to RES7 (design review,    bench,
 unsynchronized_request  register request taken without its synchronizer   crossings
 late_gather_return      three registers added in the gather return        ``tests/latency/run.sh``
 tail_valid_no_reset     output queue tail flag kept through reset         ``tests/xreset/xreset.sh``
+flushed_sram_gate       the flush of either reset holds every SRAM        test=reset_load
+                        disabled (design review, item R19)
 crossed_scan_chains     chains 3 and 7 swap their scan inputs             ``flow/scan_shift.sh``
 mirrored_feature_bank   one feature bank mirrored in place                ``flow/check_floorplan.tcl``
 slvt_share              every LVT cell swapped to SLVT                    ``flow/check_vt.tcl``

@@ -1306,6 +1306,132 @@ def case_reset_both():
 
 
 # ----------------------------------------------------------------------------
+# reset_load
+# ----------------------------------------------------------------------------
+
+# Each reset is followed at once by a new word for its first table, then one
+# for its second. The bench takes the first word while the core side of a
+# register port reset is still flushed, so a macro that the flush keeps
+# disabled loses it.
+RESET_LOAD_GROUPS = (
+    (("cfg",  2,  ("feature", 0), ("feature", 3)),
+     ("cfg",  3,  ("fine", 0),    ("coarse", None)),
+     ("cfg",  6,  ("feature", 5), ("fine", 1)),
+     ("cfg",  11, ("feature", 2), ("feature", 6)),
+     ("cfg",  2,  ("fine", 1),    ("feature", 1))),
+    (("cfg",  4,  ("feature", 7), ("fine", 0)),
+     ("cfg",  2,  ("feature", 1), ("feature", 4)),
+     ("cfg",  8,  ("feature", 4), ("coarse", None)),
+     ("cfg",  3,  ("feature", 6), ("fine", 1)),
+     ("cfg",  2,  ("feature", 3), ("feature", 0))),
+    (("core", 2,  ("feature", 6), ("fine", 0)),),
+)
+
+
+def samples_of(tables, resolutions, batches):
+    return [sample for words in batches for sample in predict(tables, resolutions, words)]
+
+
+def candidate_cells(tables, batches):
+    """Fine load address of each candidate brick, with the bits of its candidate cells."""
+    cells = collections.defaultdict(int)
+    for words in batches:
+        lanes = hge.unpack_batch(hge.pack_batch(words))
+        for index in hge.cull(tables, lanes).candidates:
+            lane = lanes[index]
+            brick = hge.brick_of(lane["x"], lane["y"], lane["z"])
+            cell = hge.cell_in_brick(lane["x"], lane["y"], lane["z"])
+            cells[hge.fine_load_address(brick)] |= 1 << hge.fine_bit_index(cell)
+    return cells
+
+
+def new_table_word(generator, tables, resolutions, batches, table, index, used):
+    """An unused address of the table and a new word that changes the samples on its own."""
+    expected = samples_of(tables, resolutions, batches)
+    if table == "fine":
+        cells = candidate_cells(tables, batches)
+        choices = [(address, table_word(tables, address) ^ bits) for address, bits in sorted(cells.items())
+                   if (address >> 8) & 1 == index]
+    elif table == "coarse":
+        choices = []
+        for words in batches:
+            lanes = hge.unpack_batch(hge.pack_batch(words))
+            for lane in (lanes[survivor] for survivor in hge.cull(tables, lanes).survivors):
+                bit = hge.coarse_index(hge.brick_of(lane["x"], lane["y"], lane["z"]))
+                address = hge.COARSE_BASE | (bit >> 6)
+                choices.append((address, table_word(tables, address) & ~(1 << (bit & 63))))
+    else:
+        feature = set()
+        for words in batches:
+            feature |= words_read(tables, resolutions, words)[1]
+        choices = [(address, feature_word(generator, finite_byte)) for address in sorted(feature)
+                   if address >> 8 == index]
+    generator.shuffle(choices)
+    for address, word in choices:
+        if address in used:
+            continue
+        trial = tables.copy()
+        trial.load(address, word)
+        if samples_of(trial, resolutions, batches) != expected:
+            used.add(address)
+            return address, word
+    raise AssertionError("no %s word of the traffic changes its samples" % table)
+
+
+def reset_load_group(case, grid, resolutions, resets):
+    generator = case.random
+    tables = case.block.tables
+    legal_traffic(case, grid, 6)
+    batches = build_traffic(case, grid, 16)
+
+    # new words, chosen on the tables that the traffic will meet
+    before = tables.copy()
+    after = tables.copy()
+    chosen = {}
+    used = set()
+    for kind in ("coarse", "fine", "feature"):
+        for number, (_, _, first, second) in enumerate(resets):
+            for slot, (table, index) in enumerate((first, second)):
+                if table == kind:
+                    chosen[number, slot] = new_table_word(generator, after, resolutions, batches, table, index, used)
+                    after.load(*chosen[number, slot])
+
+    # any one word lost changes the samples
+    expected = samples_of(after, resolutions, batches)
+    for address, _ in chosen.values():
+        lost = after.copy()
+        lost.load(address, table_word(before, address))
+        assert samples_of(lost, resolutions, batches) != expected, "load 0x%03x is not seen" % address
+
+    for number, (kind, length, _, _) in enumerate(resets):
+        if kind == "cfg":
+            case.cfg_reset(length)
+        else:
+            case.core_reset(length)
+        for slot in range(2):
+            case.load(*chosen[number, slot])
+    grid.coarse = list(after.coarse)
+    if any(kind == "core" for kind, _, _, _ in resets):
+        case.load_coarse(grid)
+    if any(kind == "cfg" for kind, _, _, _ in resets):
+        case.write_resolutions(resolutions)
+    samples = []
+    for words in batches:
+        samples += case.batch(words)[1]
+    assert samples == expected
+    case.drain()
+
+
+def case_reset_load():
+    case, grid, resolutions = reset_setup("reset_load", 16)
+    for resets in RESET_LOAD_GROUPS:
+        reset_load_group(case, grid, resolutions, resets)
+    case.read_resolutions()
+    case.read_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # control
 # ----------------------------------------------------------------------------
 
@@ -1712,16 +1838,34 @@ def case_hold_reset():
 
 
 # ----------------------------------------------------------------------------
+# power/idle
+# ----------------------------------------------------------------------------
+
+POWER_FOLDER = "power"
+IDLE_CYCLES = 2000
+
+
+def case_power_idle():
+    _, grid, _, generator = workload_setup()
+    case = Case("idle", 17, folder=POWER_FOLDER)
+    case.load_tables(feature_tables(generator), grid)
+    case.write_resolutions(WORKLOAD_RESOLUTIONS)
+    case.idle(IDLE_CYCLES)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 BUILDERS = (case_workload, case_peak, case_random, case_levels, case_numeric, case_loads,
             case_brick, case_registers, case_reset_core, case_reset_cfg, case_reset_both,
-            case_control, case_bypass_peak, case_hold, case_hold_reset)
+            case_control, case_bypass_peak, case_hold, case_hold_reset, case_reset_load, case_power_idle)
 
 
 def main():
-    for directory in (CASE_DIRECTORY, os.path.join(CASE_DIRECTORY, BYPASS_FOLDER)):
+    for folder in ("", BYPASS_FOLDER, POWER_FOLDER):
+        directory = os.path.join(CASE_DIRECTORY, folder)
         os.makedirs(directory, exist_ok=True)
         for name in os.listdir(directory):
             if name.endswith((".stim", ".exp")):

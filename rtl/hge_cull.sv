@@ -329,21 +329,23 @@ module hge_cull (
     end
 
     hge_sram_256x64 occ0 (
-        .clock      (clock),
-        .enable     (bank_enable[0]),
-        .write      (bank_write[0]),
-        .address    (bank_address[0]),
-        .write_data (load_data),
-        .read_data  (bank_data[0])
+        .clock       (clock),
+        .test_enable (scan_en),
+        .enable      (bank_enable[0]),
+        .write       (bank_write[0]),
+        .address     (bank_address[0]),
+        .write_data  (load_data),
+        .read_data   (bank_data[0])
     );
 
     hge_sram_256x64 occ1 (
-        .clock      (clock),
-        .enable     (bank_enable[1]),
-        .write      (bank_write[1]),
-        .address    (bank_address[1]),
-        .write_data (load_data),
-        .read_data  (bank_data[1])
+        .clock       (clock),
+        .test_enable (scan_en),
+        .enable      (bank_enable[1]),
+        .write       (bank_write[1]),
+        .address     (bank_address[1]),
+        .write_data  (load_data),
+        .read_data   (bank_data[1])
     );
 
     // ------------------------------------------------------------------------

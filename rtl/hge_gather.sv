@@ -181,12 +181,13 @@ module hge_gather #(
         assign address = feature_write ? load_address[7:0] : request;
 
         hge_sram_256x64 memory (
-            .clock      (clock),
-            .enable     (write | dequeue),
-            .write      (write),
-            .address    (address),
-            .write_data (load_data),
-            .read_data  (read_data)
+            .clock       (clock),
+            .test_enable (scan_en),
+            .enable      (write | dequeue),
+            .write       (write),
+            .address     (address),
+            .write_data  (load_data),
+            .read_data   (read_data)
         );
 
         assign bank_data[16*bank_index +: 16] = read_data[16*read_lane[2*bank_index +: 2] +: 16];

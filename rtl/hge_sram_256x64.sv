@@ -1,9 +1,10 @@
 // ============================================================================
-// hge_sram_256x64.sv: wrapper of one 256x64 single-port SRAM
+// hge_sram_256x64.sv: wrapper of one gated 256x64 single-port SRAM
 // ============================================================================
 
 module hge_sram_256x64 (
     input  logic        clock,
+    input  logic        test_enable,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -11,8 +12,20 @@ module hge_sram_256x64 (
     output logic [63:0] read_data
 );
 
+    // The macro is clocked only in cycles that access it, so an idle macro
+    // keeps its last word. read_data is used only in the cycle after an
+    // access.
+    logic gated_clock;
+
+    hge_clock_gate gate (
+        .clock       (clock),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clock (gated_clock)
+    );
+
     fakeram_256x64 memory (
-        .clk     (clock),
+        .clk     (gated_clock),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

@@ -55,6 +55,13 @@ top      = "hge_tb"
 files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
 plusargs = ["+test=hold_reset"]
 
+# New table words right after register port resets, the first of each
+# written while the core side is still flushed. make own-checks runs it too.
+[[extra_bench]]
+top      = "hge_tb"
+files    = ["tb/hge_tb.sv", "tb/hge_tb_protocol.sv"]
+plusargs = ["+test=reset_load"]
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -98,6 +105,14 @@ figure = "utilisation_pct"
 max    = 48.0
 
 # ------------------------------------------------------------------------------
+# Workload energy at TT, 0.90 nJ for each of the 275 samples
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "workload_energy_nj"
+max    = 247.5
+
+# ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 
@@ -115,6 +130,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/core_reset_registers.patch"
 fails = "bench:run/test=reset_core"
+
+# An extra bench is no item of the bench check, so the run that catches a
+# flushed SRAM enable is the command.
+[[fault]]
+patch   = "tests/cases/faults/flushed_sram_gate.patch"
+command = "make bench-one TEST=reset_load BENCH_BUILD=build/tb_fault_gate"
+says    = "BENCH FAIL: section 5"
 
 # Synthesized and linked without layout. Only the synchronizer item is
 # judged, since the netlist before scan stitching also shows an unlisted
