@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts grt route fill eco final report views worklist tree-check picture \
-        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split scan-margin clean-flow FORCE
+        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split scan-margin release20 clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -71,8 +71,8 @@ INPUTS_synth     = flow/synth.tcl $(ABC_SCRIPT) $(wildcard $(DESIGN_JSON)) $(RTL
 INPUTS_floorplan = flow/kit.tcl flow/floorplan.tcl $(SDC) $(PIN_TABLE) $(FLOW_BUILD)/1_synth.v
 INPUTS_pdn       = flow/kit.tcl flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/kit.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn.odb
-INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
-INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/scan_order.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
+INPUTS_place     = flow/kit.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/macro_gates.tcl $(SDC) $(FLOW_BUILD)/4_scan.odb
+INPUTS_cts       = flow/kit.tcl flow/corners.tcl flow/cts.tcl flow/macro_gates.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/scan_order.tcl $(SDC) $(FLOW_BUILD)/5_place.odb
 INPUTS_grt       = flow/kit.tcl flow/corners.tcl flow/grt.tcl $(SDC) $(FLOW_BUILD)/6_cts.odb
 INPUTS_route     = flow/kit.tcl flow/corners.tcl flow/route.tcl $(SDC) $(FLOW_BUILD)/6_grt.odb
 INPUTS_fill      = flow/kit.tcl flow/fill.tcl $(FLOW_BUILD)/6_route.odb
@@ -283,6 +283,31 @@ release13:
 	    THREADS=4 ROUTE_THREADS=8
 	python3 flow/gds_digest.py $(RELEASE13_DIR)/flow/11_eco.gds runs/release_1.3_gds.sha256
 
+# ============================================================================
+# The 1.2 GHz line, release 2.0
+# ============================================================================
+
+# Release 2.0 is rebuilt from its own commit in a tree and build folder of
+# its own, by its own Makefile in a clean environment, to its final GDS,
+# whose digest must equal the recorded one.
+RELEASE20_COMMIT ?= 84a1537
+RELEASE20_DIR    ?= build/release20
+
+.PHONY: release20
+release20:
+	@mkdir -p $(RELEASE20_DIR)
+	@commit=$$(git rev-parse --verify $(RELEASE20_COMMIT)^{commit}); \
+	if [ "$$commit" != "$$(cat $(RELEASE20_DIR)/src/.commit 2>/dev/null)" ]; then \
+	    rm -rf $(RELEASE20_DIR)/src && mkdir -p $(RELEASE20_DIR)/src && \
+	    git archive $$commit | tar -x -C $(RELEASE20_DIR)/src && \
+	    echo $$commit > $(RELEASE20_DIR)/src/.commit; \
+	fi
+	cd $(RELEASE20_DIR)/src && \
+	    env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" \
+	    $(MAKE) final FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(RELEASE20_DIR)/flow) \
+	    THREADS=4 ROUTE_THREADS=8
+	python3 flow/gds_digest.py $(RELEASE20_DIR)/flow/7_eco.gds runs/release_2.0_gds.sha256
+
 # Setup paths below a slack at SS, by unit and stage: on the present
 # placement, and on release 1.3's final layout at the grade's period
 WORKLIST_SLACK ?= 42
@@ -379,6 +404,7 @@ own-checks: final
 	$(MAKE) bench-one TEST=peak BENCH_ARGS=+cases=tests/cases/bypass BENCH_BUILD=build/tb_bypass
 	$(MAKE) bench-one TEST=hold BENCH_BUILD=build/tb_hold
 	$(MAKE) bench-one TEST=hold_reset BENCH_BUILD=build/tb_hold
+	$(MAKE) bench-one TEST=reset_load BENCH_BUILD=build/tb_hold
 	$(MAKE) hold-mutants
 
 # Every level from a clean checkout to GDS and the hand-off views, the

@@ -18,21 +18,18 @@ set units [$block getDbUnitsPerMicron]
 # ============================================================================
 
 # The tree builder puts SRAMs on a macro tree of their own and clocks them
-# well before the registers. Their clock pins are taken off the nets here
-# and hung on the built tree below, at the registers' mean arrival.
+# well before the registers. Each SRAM's clock gate is taken off the net
+# here and hung on the built tree below, so that the macro's clock pin comes
+# at the registers' mean arrival.
+source [file join [file dirname [info script]] macro_gates.tcl]
 set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend sram_clocks [list $iterm [$iterm getNet]]
-            $iterm disconnect
-        }
-    }
+foreach macro [macros_by_name] {
+    set gate [macro_gate $macro]
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clocks [list [macro_clock_pin $macro] [$gate_clock getNet] $gate]
+    $gate_clock disconnect
 }
-puts "SRAM clock pins off the tree: [llength $sram_clocks]"
+puts "SRAM clock gates off the tree: [llength $sram_clocks]"
 
 # SLVT buffers, since the LVT tree put the mean register arrival 45 ps later
 # at the tree stage, above what the grade's insertion target allows.
@@ -125,17 +122,19 @@ puts "Clock delay buffers: $delay_count"
 # SRAM clocks
 # ============================================================================
 
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net of
-# its own tree whose arrival there comes nearest the mean register arrival.
-# A net's arrival at the SRAM is estimated from the arrival at its driver and
-# the distance, then measured, and each SRAM's estimate is corrected by the
-# error of the last net tried, for a few rounds.
-set buffer_delay 20.0
+# Each SRAM gets a buffer of its own at its clock pin, driven by its gate,
+# whose clock pin is fed from the net of its own tree whose arrival at the
+# macro's pin comes nearest the mean register arrival. A net's arrival at
+# the pin is estimated from the arrival at its driver, the gate and buffer,
+# and the distance, then measured, and each SRAM's estimate is corrected by
+# the error of the last net tried, for a few rounds.
+set buffer_delay 55.0
 set wire_delay   0.2
 set sram_index   0
 set srams        {}
+set pin_buffer   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $sram_clocks {
-    lassign $entry pin root
+    lassign $entry pin root gate
     set sram [$pin getInst]
     set clock [[lindex [$root getBTerms] 0] getName]
 
@@ -158,24 +157,22 @@ foreach entry $sram_clocks {
         lappend candidates [list $net [expr {$arrival + $buffer_delay + $wire_delay * $distance}] $distance]
     }
 
-    # The buffer stands just outside the halo, on the pin's side.
-    set sram_box [$sram getBBox]
-    set step [expr {round(3.0 * $units)}]
-    if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
-        set x [expr {[$sram_box xMin] - $step}]
-    } else {
-        set x [expr {[$sram_box xMax] + $step}]
-    }
+    # The buffer stands just outside the halo, on the pin's side, between
+    # the macro and its gate.
     set name sram_clock_$sram_index
     incr sram_index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
-    $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+    set gated [$pin getNet]
+    $pin disconnect
+    set buffer [odb::dbInst_create $block $pin_buffer ${name}_buffer]
+    lassign [beside_clock_pin $sram [$pin_buffer getWidth] 2.5] x y
+    $buffer setLocation $x [expr {$y - [$pin_buffer getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block $name]
     $pin connect $output
     [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $gated
 
-    lappend srams [dict create pin $pin clock $clock input [$buffer findITerm A] \
+    lappend srams [dict create pin $pin clock $clock input [$gate findITerm CLK] \
         candidates $candidates correction 0.0 tried {} best {} choice {}]
 }
 

@@ -52,6 +52,20 @@ source [file join [file dirname [info script]] stitch.tcl]
 # Spare cells, after the chains so that the spare flops stay off them
 source [file join [file dirname [info script]] spares.tcl]
 
+# Each SRAM's clock gate goes beside the macro's clock pin, a buffer's width
+# out, since the tree stage puts the pin's own clock buffer between them.
+source [file join [file dirname [info script]] macro_gates.tcl]
+set pin_buffer_width [expr {double([[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getWidth]) / $units}]
+foreach macro [macros_by_name] {
+    set gate [macro_gate $macro]
+    set master [$gate getMaster]
+    lassign [beside_clock_pin $macro [$master getWidth] [expr {2.8 + $pin_buffer_width}]] x y
+    $gate setLocation $x [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts [format "SRAM clock gate: %s at %.2f %.2f um" [$gate getName] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
 estimate_parasitics -placement
 
 # ============================================================================
