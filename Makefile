@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts grt route fill eco final report views worklist tree-check picture \
-        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split scan-margin release20 clean-flow FORCE
+        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split gate-shares enable-shares gate-enables power-parts scan-margin release20 clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -218,10 +218,35 @@ scan-hold: final
 clock-spread: final
 	CLOCK_SPEF=$(FLOW_BUILD)/$(FINAL).spef $(OPENROAD) -log $(FLOW_BUILD)/clock_spread.log flow/clock_spread.tcl
 
-# Sign-off's workload power by unit, with the clock tree and hold cells
+# Sign-off's workload power by kind and by unit, with each register's
+# clock-pin power from sign-off's own power setup on the final database
+POWER_SIGNOFF ?= build/signoff/hge_1g2
+
 power-split: final
 	$(OPENROAD) -log $(FLOW_BUILD)/power_units.log flow/power_units.tcl
-	python3 flow/power_split.py build/signoff/hge_1g2 $(FLOW_BUILD)/units.tsv | tee $(FLOW_BUILD)/power_split.txt
+	SIGNOFF_FOLDER=$(POWER_SIGNOFF) $(OPENROAD) -log $(FLOW_BUILD)/power_kinds.log flow/power_kinds.tcl
+	python3 flow/power_split.py $(POWER_SIGNOFF) $(FLOW_BUILD)/power_kinds.tsv $(FLOW_BUILD)/units.tsv \
+	    | tee $(FLOW_BUILD)/power_split.txt
+
+# Flip-flops behind a clock gate, by unit, and the registers below each gate
+gate-shares: final
+	$(OPENROAD) -log $(FLOW_BUILD)/gate_shares.log flow/gate_shares.tcl
+
+# Enabled cycles of every SRAM and clock gate on the workload, from the RTL
+ENABLE_RTL ?= rtl
+
+enable-shares:
+	python3 tests/power/enable_shares.py --rtl $(ENABLE_RTL) --build build/enable_shares --threads $(THREADS)
+
+# Slack of each SRAM's gate enable and chip enable, at placement, after the
+# tree stage and on the final layout
+gate-enables: final
+	GATE_DB=$(FLOW_BUILD)/5_place.odb GATE_OUT=$(FLOW_BUILD)/gate_enables_place.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/gate_enables_place.log flow/gate_enables.tcl
+	GATE_DB=$(FLOW_BUILD)/6_cts.odb GATE_OUT=$(FLOW_BUILD)/gate_enables_cts.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/gate_enables_cts.log flow/gate_enables.tcl
+	GATE_DB=$(FLOW_BUILD)/$(FINAL).odb GATE_SPEF=$(FLOW_BUILD)/$(FINAL).spef GATE_OUT=$(FLOW_BUILD)/gate_enables_final.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/gate_enables_final.log flow/gate_enables.tcl
 
 # Leaf-net arrivals at SS: the tree stage's placement estimate against the
 # final extraction, and how far each leaf moved between them
