@@ -36,6 +36,29 @@ dict for {name unit} $unit_of {
 }
 
 # ============================================================================
+# Bank labels
+# ============================================================================
+
+# The macros' own names are too long to show, so each is labelled by its
+# bank: OCC0 and OCC1 in the cull, FB0 to FB7 in the gather.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {^cull\.occ([01])\.} $name -> bank]} {
+        set label OCC$bank
+    } elseif {[regexp {^gather\.bank\\?\[([0-7])\\?\]\.} $name -> bank]} {
+        set label FB$bank
+    } else {
+        error "picture: no bank label for $name"
+    }
+    set box [$inst getBBox]
+    add_label -position [list [expr {double([$box xMin] + [$box xMax]) / 2 / $units}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]] -anchor center -color white -size 14 $label
+}
+
+# ============================================================================
 # Image
 # ============================================================================
 
@@ -45,5 +68,6 @@ save_image -width 640 \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/Fill cell} false} \
+    -display_option {Misc/Instances/Names false} \
     $image
 puts "picture: $image"

@@ -16,9 +16,11 @@ release bars, with nothing changed after it.
 limits, with an empty build folder and an empty home folder, and the clone
 stayed on that commit from start to end; no file came into it from
 elsewhere. No other detailed route ran beside its route; the twenty
-further DRC draws of the trial's layout ran beside it::
+further DRC draws of the trial's layout ran beside it. The script's
+lines follow, with the home folder, an empty temporary folder made for the
+run, named by what it was::
 
-    start Sat Dec 26 12:05:14 UTC 2026 at 84a1537662554fe719bd24a8aba6ff96ce8ce2ee, HOME=/tmp/tmp.uklBicdQJ9 (0 entries), build: none
+    start Sat Dec 26 12:05:14 UTC 2026 at 84a1537662554fe719bd24a8aba6ff96ce8ce2ee, HOME=(empty temporary folder, 0 entries), build: none
     make signoff exit 0 at Sat Dec 26 13:45:25 UTC 2026 at 84a1537662554fe719bd24a8aba6ff96ce8ce2ee
     signoff --release exit 0 at Sat Dec 26 13:56:42 UTC 2026 at 84a1537662554fe719bd24a8aba6ff96ce8ce2ee
 
