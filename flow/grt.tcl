@@ -99,13 +99,19 @@ proc needs_repair {} {
     return [regexp {VIOLATED} $checks]
 }
 
+# The repair times on the global route, and the design is then routed again
+# in full. The incremental router stopped this repair on the first pass of
+# release 2.1 with GRT-0228, an edge whose usage had wrapped below zero
+# (65531 of 3300).
 if {[needs_repair]} {
-    global_route -start_incremental
     repair_design -slew_margin 10
     repair_timing -setup -repair_tns 100 -verbose
     repair_hold 10 5
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report
+    set overflow [route_globally \
+        -congestion_iterations 50 \
+        -congestion_report_file $congestion_report \
+        -verbose]
 
     estimate_parasitics -global_routing
     set channel [open $report a]
