@@ -238,6 +238,15 @@ ENABLE_RTL ?= rtl
 enable-shares:
 	python3 tests/power/enable_shares.py --rtl $(ENABLE_RTL) --build build/enable_shares --threads $(THREADS)
 
+# Workload energy of a final layout at TT, split into the opening table load
+# and the stream, and the idle power; POWER_DB may name any build's database
+POWER_DB   ?= $(FLOW_BUILD)/$(FINAL).odb
+POWER_SPEF ?= $(POWER_DB:.odb=.spef)
+POWER_OUT  ?= $(dir $(POWER_DB))power_parts
+
+power-parts: $(POWER_DB)
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) flow/power_parts.sh
+
 # Slack of each SRAM's gate enable and chip enable, at placement, after the
 # tree stage and on the final layout
 gate-enables: final

@@ -15,8 +15,9 @@ errors and mode changes; and the budgets. A second reading of the plan and the
 requirements added cases S1 to S3. The plan was then fixed as the
 specification and the interface document state. After the first full pass
 to sign-off, what had landed was read again against the requirements, which
-added R12 to R15 (section 3). Each finding names the test or run that covers
-it.
+added R12 to R15 (section 3). The speed grade's plan added G12 to G16
+(section 4), and the power recovery's plan R17 to R21 (section 5). Each
+finding names the test or run that covers it.
 
 2 Findings
 ==========
@@ -182,3 +183,45 @@ listed as G12 to G16 in the table below, apart from section 3.
      - minor
      - The specification says so (section 15.2)
      - sign-off's timing of the grade
+
+5 Findings on the power recovery
+================================
+
+The plan for release 2.1, a clock gate on every SRAM macro of ``hge_1g2``,
+was reviewed the same way before its RTL. The findings are listed in the
+table below, with the specification's section for each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The block's ``ICGx1`` driving the macro's 25 fF clock pin gives a rising slew of about 230 ps at TT against sign-off's 60 ps clock-pin limit, and the tree stage, which takes every macro clock pin off its net, would cut a gate in the RTL out of the clock path
+     - serious
+     - Each macro keeps its own ``BUFx4`` at its pin, driven by the gate; the tree stage takes the gate's clock pin off the net and hangs it at the arrival that keeps the macro's pin where release 2.0 had it (specification, section 16.6)
+     - sign-off's slew and timing checks, the tree stage's SRAM clock lines, ``make gate-enables``
+   * - R18
+     - A feature bank's gate enabled by ``dequeue`` alone gets no edge in a load cycle, since ``dequeue`` is low then and the queue is empty between frames, so all 2,048 feature words are lost
+     - serious
+     - Each gate's enable is the macro's whole ``ce_in`` term, write or read; the registered superset that the plan allowed is not needed, since the enables meet timing (specification, section 16.2)
+     - every locked case, each of which loads its tables first
+   * - R19
+     - A gate held closed by the flush of a register port reset loses the load words taken in the flush (about six core cycles for each ``cfg_clk`` cycle of the reset) without a flag; sign-off's two-state gate-level run and the four-state check would not show it
+     - serious
+     - No reset holds a gate closed: the enable is ``ce_in``, whose load term takes the core reset alone (specification, section 16.3)
+     - test=reset_load, and the fault ``flushed_sram_gate`` that it catches while every locked run passes
+   * - R20
+     - The register-gating rule "idle for more than half the workload" reaches the synchronizers, whose levels hold for most of it; an enable from the register port's request register would be an unsynchronized path into a gate's latch
+     - serious
+     - The synchronizers, the core reset register and the ``cfg_clk`` front end are never gated, and release 2.1 adds no register gate (specification, section 16.4)
+     - sign-off's crossings check, test=registers and the reset runs
+   * - R21
+     - 2,579 of the workload's 6,210 cycles after reset are the opening table load, where most of the macro-gating saving falls, so the workload figure overstates the gain in a long frame
+     - minor
+     - The workload's energy is reported split into load and stream parts for releases 2.0 and 2.1, beside the idle power (specification, section 16.7)
+     - ``make power-parts`` on each release's sign-off netlist and parasitics

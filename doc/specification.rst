@@ -1220,3 +1220,163 @@ with that table, and fails on a copy with one pin moved by 0.5 um. The scan
 ports therefore stand where release 1.3 put them, and the chains of the
 grade are stitched to them as placed. The macros stand where release 1.3
 put them, since the placement closes without a move.
+
+16 Power recovery of hge_1g2 (release 2.1)
+==========================================
+
+16.1 Target and account
+-----------------------
+
+The renderer carries eight tiles in a headset, so the grade's energy a
+sample is the next target after its speed. Release 2.0 draws 66.6 mW on the
+workload at TT, 346.2 nJ for its 275 samples (1.259 nJ a sample). Release
+2.1 must take the workload below 0.90 nJ a sample (247.5 nJ, sign-off's
+``workload_energy_nj``), with every target of release 2.0 kept. The figure
+stands as a goal in the project's sign-off configuration, beside the
+utilization goal.
+
+The account of release 2.0 by kind is given in the table below (``make
+power-split`` on release 2.0's final layout and sign-off's instance table,
+run record "Power work list of release 2.0"). Macro clock-pin power is the
+macro's Liberty energy of 1.345 pJ on each rising and each falling clock
+edge, times the edges at its pin. The limits' assumed power of 1.8 mW a
+macro is added by sign-off on top of the macro's Liberty power.
+
+========================== ======== =========================================
+Kind                       mW       Where
+========================== ======== =========================================
+Macro clock pins           32.25    3.23 mW at each of the ten macros
+Macros' other power        1.39     reads, writes and leakage
+Limits' macro power        18.00    1.8 mW at each macro
+Register clock pins        2.71     9,732 flip-flops
+Registers' other power     2.18
+Clock tree                 4.58     buffers and clock gates
+Logic                      5.26     combinational and hold cells
+Leakage                    0.22     standard cells
+Total                      66.59
+========================== ======== =========================================
+
+Two thirds of the total is macro power, and half is the macros' clock pins,
+which are charged on every edge whether the macro is enabled or not. The
+macro clocks of release 2.0 are not gated, while a feature bank is enabled
+in 2,456 of the workload's 6,210 cycles after reset (39.5%) and the
+occupancy banks in 826 and 837 (13.3% and 13.5%), counted on the RTL by
+``make enable-shares``. A gate on each macro's clock, open exactly when the
+macro is enabled, removes about 21.2 mW, which gives about 45.4 mW and
+0.86 nJ a sample. The registers are already gated (97.1% of them sit behind
+one of the 96 clock gates), so register gating has little left to take
+(section 16.4).
+
+16.2 SRAM clock gates
+---------------------
+
+Each wrapper ``hge_sram_256x64`` clocks its macro through its own
+``hge_clock_gate``, whose enable is the macro's whole ``ce_in`` term and
+whose test enable is ``scan_en``, as at every other gate. The enable terms
+are given in the table below.
+
+=========================== ===============================================
+Macro                       Gate enable, equal to ``ce_in``
+=========================== ===============================================
+Feature bank FB0 to FB7     load write of the bank, or ``dequeue``
+Occupancy bank OCC0, OCC1   fine load write of the bank, or the C2 stage's
+                            read of the bank as the batch moves on
+=========================== ===============================================
+
+A gate enabled by the read term alone would lose every table load, since
+no read is pending while the tables are loaded (design review, item R18).
+The plan allowed a registered superset of the read term, ORed with the
+load's write strobe, where the read term misses timing. It is not used,
+because the enables meet timing as they are: the worst enable slack is
++88.4 ps at placement with ideal clocks and +35.7 ps after the tree stage
+(``make gate-enables``), against +96.5 ps and +165.8 ps at the same
+macros' ``ce_in``. The gate's clock pin comes about 50 ps before the
+macro's, through the gate and the macro's clock buffer, so the enable costs
+about 130 ps of the 833 ps period at SS against ``ce_in``.
+
+The ``ICGx1`` cell cannot drive the macro's 25 fF clock pin within the
+clock slew limit, so the macro keeps its own ``BUFx4`` clock buffer at the
+pin, now driven by the gate (design review, item R17). The gate and the
+buffer stand beside the macro's clock pin (section 16.6).
+
+16.3 Resets
+-----------
+
+No reset holds a macro's gate closed. Its enable is ``ce_in`` itself, whose
+sources are the load unit's write strobes, reset by the core reset alone,
+and the gather's and cull's read terms, reset by the core's flush. A
+register port reset flushes the core for about six ``core_clk`` cycles for
+each ``cfg_clk`` cycle of the reset, while the load port keeps working
+(interface, section 5.2), so a load word taken in the flush still reaches
+its macro (design review, item R19). The bench run ``test=reset_load``
+sends new table words at once after register port resets of 2 to 11
+``cfg_clk`` cycles, the first of each taken while the flush is still
+asserted, and reads every one of them back through samples. It fails on a
+copy whose macro enables are held low by the flush, on which every locked
+run still passes (fault ``flushed_sram_gate``). Every enable source is
+reset, so the enables are low from the second edge of the core reset.
+
+16.4 Blocks never gated
+-----------------------
+
+The synchronizers, the core reset register and the ``cfg_clk`` front end
+are never gated, since their inputs are asynchronous or must act in every
+cycle (design review, item R20). Release 2.1 adds no register gate beyond
+the ten macro gates. The 280 ``core_clk`` flip-flops on the ungated clock are
+valid bits, pointers and counters, the synchronizers and the one-hot select
+copies of revision 2 (72 in the gather's oldest-slot select, 64 in the
+survivor queue's head select, 16 bank read pointers). Their clock pins draw
+0.41 mW on the workload (0.6% of release 2.0's power). A gate on the select
+copies would take part of that, and its enable would stand on the paths
+that the copies were made to shorten, so none is added.
+
+16.5 Macro model with a gated clock
+-----------------------------------
+
+The macro model sets ``rd_out`` to unknown on a clock edge with ``ce_in``
+low, and keeps it when no edge comes. With the gate, an idle macro sees no
+edge and keeps its last word. The design captures ``rd_out`` only in the
+cycle after an access (section 7), so the function is unchanged, and the
+bench's back-to-back cases still catch a read that comes a cycle late.
+
+16.6 Clock tree and floorplan
+-----------------------------
+
+The placement stage puts each macro's gate beside the macro's clock pin, a
+buffer's width out from the macro's halo, on the pin's side. The tree stage
+takes each gate's clock pin, not the macro's, off the net before the tree
+is built, puts the macro's ``BUFx4`` between the gate and the pin, and hangs
+the gate on the tree net that brings the macro's clock pin nearest the mean
+register arrival, as release 2.0 did with the pin's buffer. The macro pins
+therefore stand where release 2.0 had them against the registers, so the
+SRAM input hold (10 ps beyond the view's figure) and the macro-output paths
+keep their margins. The spread, insertion and port-path figures count
+registers only, so the macro gates leave them where they are.
+
+The congestion map's hottest region lies in the south-west, between OCC1
+and the west edge (about 2 to 30 um east and 55 to 100 um north of the
+die's corner). It is the cull's own ground: on release 2.0's final layout
+its cells are 90% cull by area, at 43% density, with 201 of the coarse
+grid's 512 flip-flops and their four read ports, and about 480 flip-flops
+of the candidate lanes in the skid buffer, stages C0 to C3 and the survivor
+output (``flow/region_cells.tcl``). OCC1's clock pin lies at its north-west
+corner, at the edge of that region, so its gate stands there beside the
+pin buffer that release 2.0 already had. The gate adds one cell of
+0.26 um2, and no new net crosses the region, since its enable is the net
+that already ran to the macro's ``ce_in`` beside it and its clock pin
+takes the tree's feed in place of the buffer. The final layout's figures
+are in run record "First full pass of release 2.1".
+
+16.7 Load, stream and idle
+--------------------------
+
+The workload opens with a full table load (2,579 of the 6,210 cycles after
+reset), in which the feature banks are written one at a time, so most of
+the macro-gating saving falls there (design review, item R21). A renderer
+loads its tables between frames, so both parts are real, but the gain per
+sample in a long frame is smaller. The project therefore reports the
+workload's energy split into its load and stream parts, and the power at TT
+with no traffic (both resets released, tables loaded, no candidate,
+``out_ready`` high), for releases 2.0 and 2.1, from runs of its own on the
+sign-off netlist and parasitics (``make power-parts``). These figures have
+no target. Sign-off's power figure stays the workload's.
