@@ -24,7 +24,7 @@ MEASURE   = /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/$(1).time
 all: place
 
 .PHONY: all synth floorplan pdn scan place cts grt route fill eco final report views worklist tree-check picture \
-        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split gate-shares enable-shares gate-enables power-parts scan-margin release20 clean-flow FORCE
+        excepted-endpoints hold-sinks hold-numbers spare-map scan-hold clock-spread clock-leaves power-split gate-shares enable-shares gate-enables power-parts path-classes scan-margin release20 clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -237,6 +237,12 @@ ENABLE_RTL ?= rtl
 
 enable-shares:
 	python3 tests/power/enable_shares.py --rtl $(ENABLE_RTL) --build build/enable_shares --threads $(THREADS)
+
+# Worst setup path at SS and hold path at FF of each class of path, on the
+# final layout
+path-classes: final
+	CLASS_DB=$(FLOW_BUILD)/$(FINAL).odb CLASS_SPEF=$(FLOW_BUILD)/$(FINAL).spef CLASS_OUT=$(FLOW_BUILD)/path_classes.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/path_classes.log flow/path_classes.tcl
 
 # Workload energy of a final layout at TT, split into the opening table load
 # and the stream, and the idle power; POWER_DB may name any build's database
