@@ -33,7 +33,10 @@ set sram_inputs [get_pins -of_objects $macros -filter "direction == input && lib
 set sram_outputs [get_pins -of_objects $macros -filter "direction == output"]
 set macro_enables {}
 foreach macro [macros_by_name] {
-    lappend macro_enables [get_pins [[[macro_gate $macro] findITerm ENA] getName]]
+    if {[catch {macro_gate $macro} gate]} {
+        continue
+    }
+    lappend macro_enables [get_pins [[$gate findITerm ENA] getName]]
 }
 set other_enables {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *] -filter "lib_pin_name == ENA"] {
@@ -76,6 +79,10 @@ set channel [open $output w]
 puts $channel [format "# %s with %s, func mode, setup at SS and hold at FF" [file tail $database] [file tail $spef]]
 puts $channel [format "%-24s %9s %-44s %9s %s" class setup_ps "setup endpoint" hold_ps "hold endpoint"]
 foreach {name arguments} $classes {
+    if {[llength [lindex $arguments end]] == 0} {
+        puts $channel [format "%-24s %9s %-44s %9s %s" $name - "no such path" - -]
+        continue
+    }
     lassign [worst max slow $arguments] setup setup_start setup_end
     lassign [worst min fast $arguments] hold hold_start hold_end
     puts $channel [format "%-24s %9.1f %-44s %9.1f %s" $name $setup $setup_end $hold $hold_end]
