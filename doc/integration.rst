@@ -665,3 +665,60 @@ Views               the grade's GDS, LEF, netlist, Liberty at SS and FF, SPEF an
 
 The 1.0 GHz block stays release 1.3 (commit ``a4bb958``), which ``make
 release13`` rebuilds from its commit.
+
+13 Release 2.1 and its power
+============================
+
+Release 2.1 is the grade ``hge_1g2`` with a clock gate on each of its ten
+SRAM macros, so that a macro's clock runs only in the cycles that access
+it. Outline, pins, supply pins, orientations, function, register map,
+reset behaviour, cycle counts and port budgets are those of release 2.0
+(section 12), so it replaces release 2.0 in the tile without change. What
+the SoC team sees is listed in the table below (run record "First full
+pass of release 2.1", estimates where the SRAM's view or assumed power
+enters).
+
+=================== ===================================================================
+Item                Change in release 2.1
+=================== ===================================================================
+Power, workload     45.1 mW at TT on the sustained workload at 1.2 GHz (release 2.0:
+                    66.6 mW), 234.4 nJ for its 275 samples, 0.852 nJ a sample
+                    (release 2.0: 346.2 nJ, 1.259 nJ)
+Insertion delay     ``core_clk`` 289.8 ps at SS, 217.3 ps at TT, 177.8 ps at FF;
+                    ``cfg_clk`` 304.4, 222.4 and 175.0 ps; the ``core_clk`` registers
+                    spread over 36.0 ps at SS, and the registers on port paths lie
+                    within 20.0 ps of the mean at SS (sign-off's port skew in ``func``)
+IR drop             0.60% (4.2 mV) of the 2% per rail, with 1.8 mW a macro
+Netlist             ten more clock gates (``ICGx1``), one beside each macro's clock pin,
+                    test enable on ``scan_en``; chain lengths are those of the new
+                    placement
+Views               GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC from
+                    ``make views`` on the release's build; the LEF's size, pins and
+                    obstructions are those of release 2.0
+=================== ===================================================================
+
+The block's power at TT in the four states that the SoC's power budget
+needs is given in the table below. The workload figure is sign-off's; the
+load, stream and idle figures come from the project's own runs on the
+same netlist and parasitics (``make power-parts``), which give the whole
+workload within 0.07% of sign-off's. The load part is the workload's
+opening table load (2,604 cycles, every table word written once), the
+stream part the rest (3,631 cycles, all 275 samples), and idle is both resets released, tables loaded, no candidate and
+``out_ready`` high. Every figure carries the limits' assumed 1.8 mW for
+each of the ten macros (18.0 mW), on top of the macros' own Liberty power,
+so every figure is an estimate until the SRAM has a characterized view.
+
+=============== ============== ============== ============== ==============
+State           Release 2.0    Release 2.0    Release 2.1    Release 2.1
+                mW             nJ             mW             nJ
+=============== ============== ============== ============== ==============
+Workload        66.6           346.2          45.1           234.4
+Table load      56.0           121.5          26.6           57.8
+Stream          74.1           224.4          58.2           176.3
+Idle            53.9                          21.4
+=============== ============== ============== ============== ==============
+
+In idle the block draws the assumed macro power (18.0 mW), the ungated
+part of the clock tree, the registers outside the gates and leakage. For
+eight instances on the workload the renderer's budget is 360.6 mW, and
+171.5 mW with all eight idle.
