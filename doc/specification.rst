@@ -1049,6 +1049,41 @@ DRC coverage                the default draw and twenty further draws cover   15
                             lie on the edge
 =========================== ================================================= ============
 
+Release 2.1 of the grade (section 16) has the further weaknesses in the
+table below (run record "First full pass of release 2.1").
+
+=========================== ================================================= ============
+Weakness                    Figure                                            Section
+=========================== ================================================= ============
+Power figures               the limits' assumed 18.0 mW is 40% of the 45.1    16.1
+                            mW, and the macros' own power rests on their
+                            typical-only view, so every power and energy
+                            figure is an estimate
+Energy goal and the load    the workload's opening table load is 2,604 of     16.7
+                            its 6,235 cycles; the stream alone comes to
+                            176.3 nJ, 0.641 nJ a sample
+Flush window of the load    the bench offers no load while ``cfg_rst_n`` is   16.3
+case                        low, so test=reset_load puts only the first word
+                            after each register port reset into the flush;
+                            a fault that dropped loads only while the pin is
+                            low would pass every case
+Own power runs              OpenSTA carries no activity along the macro's     16.7
+                            clock-to-output arc, so the runs price the read
+                            data from a run-time copy of the view in which
+                            ``rd_out`` also follows ``ce_in``
+Port-path registers         the project's tree check finds its port-path      15.5
+                            registers within 11.2 ps of the mean at SS, and
+                            sign-off's clocks check within 20.0 ps
+                            (``cull.c2_lane[211]``); on release 2.0 both read
+                            22.2 ps, and the difference is not traced
+Register arrival spread     36.0 ps at SS after the ECO stage's trim of 706   15.5
+                            buffers; before it the extracted registers
+                            spread over 51.8 ps
+Global route repair         the incremental router stopped with GRT-0228, so  16.6
+                            the stage routes the whole design again after
+                            its repair
+=========================== ================================================= ============
+
 15 Speed grade hge_1g2
 ======================
 
@@ -1235,26 +1270,29 @@ workload at TT, 346.2 nJ for its 275 samples (1.259 nJ a sample). Release
 stands as a goal in the project's sign-off configuration, beside the
 utilization goal.
 
-The account of release 2.0 by kind is given in the table below (``make
-power-split`` on release 2.0's final layout and sign-off's instance table,
-run record "Power work list of release 2.0"). Macro clock-pin power is the
+The account by kind is given in the table below for release 2.0 and for
+release 2.1 (``make power-split`` on each release's final layout and
+sign-off's instance table, run records "Power work list of release 2.0"
+and "First full pass of release 2.1"). Macro clock-pin power is the
 macro's Liberty energy of 1.345 pJ on each rising and each falling clock
 edge, times the edges at its pin. The limits' assumed power of 1.8 mW a
 macro is added by sign-off on top of the macro's Liberty power.
 
-========================== ======== =========================================
-Kind                       mW       Where
-========================== ======== =========================================
-Macro clock pins           32.25    3.23 mW at each of the ten macros
-Macros' other power        1.39     reads, writes and leakage
-Limits' macro power        18.00    1.8 mW at each macro
-Register clock pins        2.71     9,732 flip-flops
-Registers' other power     2.18
-Clock tree                 4.58     buffers and clock gates
-Logic                      5.26     combinational and hold cells
-Leakage                    0.22     standard cells
-Total                      66.59
-========================== ======== =========================================
+========================== ======== ======== ===================================
+Kind                       2.0 mW   2.1 mW   Where
+========================== ======== ======== ===================================
+Macro clock pins           32.25    11.03    3.23 mW a macro in every cycle;
+                                             by enabled cycles in 2.1
+Macros' other power        1.39     1.38     reads, writes and leakage
+Limits' macro power        18.00    18.00    1.8 mW at each macro
+Register clock pins        2.71     2.71     9,732 flip-flops
+Registers' other power     2.18     2.20
+Clock tree                 4.58     4.31     buffers and clock gates
+Logic                      5.26     5.25     combinational and hold cells
+Leakage                    0.22     0.20     standard cells
+Total                      66.59    45.08
+Workload energy            346.2 nJ 234.4 nJ 0.852 nJ a sample in 2.1
+========================== ======== ======== ===================================
 
 Two thirds of the total is macro power, and half is the macros' clock pins,
 which are charged on every edge whether the macro is enabled or not. The
@@ -1263,7 +1301,8 @@ in 2,456 of the workload's 6,210 cycles after reset (39.5%) and the
 occupancy banks in 826 and 837 (13.3% and 13.5%), counted on the RTL by
 ``make enable-shares``. A gate on each macro's clock, open exactly when the
 macro is enabled, removes about 21.2 mW, which gives about 45.4 mW and
-0.86 nJ a sample. The registers are already gated (97.1% of them sit behind
+0.86 nJ a sample; the layout gave 45.08 mW and 0.852 nJ. The registers are
+already gated (97.1% of them sit behind
 one of the 96 clock gates), so register gating has little left to take
 (section 16.4).
 
@@ -1288,11 +1327,13 @@ no read is pending while the tables are loaded (design review, item R18).
 The plan allowed a registered superset of the read term, ORed with the
 load's write strobe, where the read term misses timing. It is not used,
 because the enables meet timing as they are: the worst enable slack is
-+88.4 ps at placement with ideal clocks and +35.7 ps after the tree stage
-(``make gate-enables``), against +96.5 ps and +165.8 ps at the same
-macros' ``ce_in``. The gate's clock pin comes about 50 ps before the
-macro's, through the gate and the macro's clock buffer, so the enable costs
-about 130 ps of the 833 ps period at SS against ``ce_in``.
++88.4 ps at placement with ideal clocks, +35.7 ps after the tree stage and
++50.2 ps on the final layout (``make gate-enables``), against +96.5 ps,
++165.8 ps and +161.5 ps at the same macros' ``ce_in``. The gate's clock
+pin comes before the macro's by the gate's and the pin buffer's delay, and
+the gate's latch needs its enable earlier than the macro needs ``ce_in``,
+so on the final layout the enable has 98 to 120 ps less slack than
+``ce_in`` at each macro.
 
 The ``ICGx1`` cell cannot drive the macro's 25 fF clock pin within the
 clock slew limit, so the macro keeps its own ``BUFx4`` clock buffer at the
@@ -1352,6 +1393,11 @@ therefore stand where release 2.0 had them against the registers, so the
 SRAM input hold (10 ps beyond the view's figure) and the macro-output paths
 keep their margins. The spread, insertion and port-path figures count
 registers only, so the macro gates leave them where they are.
+
+The global route stage repairs timing on the first global route and then
+routes the whole design again. On the first pass of release 2.1 the
+router's incremental update stopped that repair with GRT-0228, an edge
+whose usage had wrapped below zero, while the first route had no overflow.
 
 The congestion map's hottest region lies in the south-west, between OCC1
 and the west edge (about 2 to 30 um east and 55 to 100 um north of the
