@@ -1254,7 +1254,9 @@ box in database units. The floorplan check compares the die and every pin
 with that table, and fails on a copy with one pin moved by 0.5 um. The scan
 ports therefore stand where release 1.3 put them, and the chains of the
 grade are stitched to them as placed. The macros stand where release 1.3
-put them, since the placement closes without a move.
+put them, since the placement closes without a move. What fills the
+congested south-west between OCC1 and the west edge, and what release 2.1's
+SRAM gates add there, is given in section 16.6.
 
 16 Power recovery of hge_1g2 (release 2.1)
 ==========================================
