@@ -674,9 +674,10 @@ SRAM macros, so that a macro's clock runs only in the cycles that access
 it. Outline, pins, supply pins, orientations, function, register map,
 reset behaviour, cycle counts and port budgets are those of release 2.0
 (section 12), so it replaces release 2.0 in the tile without change. What
-the SoC team sees is listed in the table below (run record "First full
-pass of release 2.1", estimates where the SRAM's view or assumed power
-enters).
+the SoC team sees is listed in the table below (release 2.1, commit
+``9a64828``, run record "Release 2.1", whose build equals that of run
+record "First full pass of release 2.1"; estimates where the SRAM's view or
+assumed power enters).
 
 =================== ===================================================================
 Item                Change in release 2.1

@@ -1050,7 +1050,8 @@ DRC coverage                the default draw and twenty further draws cover   15
 =========================== ================================================= ============
 
 Release 2.1 of the grade (section 16) has the further weaknesses in the
-table below (run record "First full pass of release 2.1").
+table below (run records "First full pass of release 2.1" and "Release
+2.1").
 
 =========================== ================================================= ============
 Weakness                    Figure                                            Section
@@ -1082,6 +1083,10 @@ Register arrival spread     36.0 ps at SS after the ECO stage's trim of 706   15
 Global route repair         the incremental router stopped with GRT-0228, so  16.6
                             the stage routes the whole design again after
                             its repair
+DRC coverage                the default draw and twenty further draws cover   16
+                            271 of the 361 windows of release 2.1, all
+                            clean; 68 of the 90 left overlap an SRAM and 26
+                            lie on the edge
 =========================== ================================================= ============
 
 15 Speed grade hge_1g2

@@ -38,4 +38,5 @@ Run Record                              Stage     WNS ps TNS ps Hold ps Overflow
 022 Power work list of release 2.0      sign-off  +3.3   0      +3.1    0        0       8,104         66.6 mW, macro clocks 32.3
 023 First full pass of release 2.1      sign-off  +5.5   0      +3.1    0        0       8,089         record only; 45.1 mW
 024 Release 2.0 rebuilt from its commit GDS       n/a    n/a    n/a     n/a      n/a     8,104         GDS digest of 2.0 holds
+025 Release 2.1                         release   +5.5   0      +3.1    0        0       8,089         SIGNOFF PASS, 10 faults caught
 === =================================== ========= ====== ====== ======= ======== ======= ============= =========================

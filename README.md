@@ -20,19 +20,24 @@ is the congestion map of the same run's global route.
 
 ## Status
 
-**Release 2.1 is signed off on its trial build; the release run in a fresh
-clone follows.** Release 2.1 is RTL revision 3 of the grade: one clock gate
-on each SRAM macro, enabled by the macro's whole chip-enable term, with its
-test enable on `scan_en` (specification, section 16). Its first full pass
-(run record "First full pass of release 2.1", stage inputs of commit
-`60c8a4b`, RTL frozen at `d1bf8b5`) is the trial build of the release's
-scripts: `signoff run signoff/hge_1g2.toml --record` gave SIGNOFF PASS (29
-checks in both modes at every corner, the lock and seven planted faults
-among them) and renewed runs/signoff.csv, every own check passed, and
-`--release` on that build gave SIGNOFF PASS (30 checks, all ten planted
-faults caught, the record's 17 figures matched). Every target of release 2.0
-is kept, and the workload energy goal is met: 234.4 nJ, 0.852 nJ a sample
-against 0.90 (release 2.0: 346.2 nJ, 1.259 nJ). signoff/pending is empty.
+**Release 2.1 is commit `9a64828`** (run record "Release 2.1"): RTL
+revision 3 of the grade, one clock gate on each SRAM macro, enabled by the
+macro's whole chip-enable term, with its test enable on `scan_en`
+(specification, section 16), in the outline and with the pins of release
+1.3. `make signoff` in a fresh clone of that commit, beside the locked
+limits, with an empty build and an empty HOME, gave SIGNOFF PASS (30 checks
+in both modes at every corner, the lock, seven planted faults, the energy
+goal and the record's 17 figures among them) and every own check passed.
+`signoff run signoff/hge_1g2.toml --release` on that build first stopped on
+the mutant check's start ("Text file busy" on the command's own launch
+script) and, run again unchanged, gave SIGNOFF PASS with all ten planted
+faults caught. Every database of that build equals the trial's (run record
+"First full pass of release 2.1"), and its GDS digest is
+runs/release_2.1_gds.sha256. Every target of release 2.0 is kept, and the
+workload energy is 234.4 nJ, 0.852 nJ a sample against the goal of 0.90
+(release 2.0: 346.2 nJ, 1.259 nJ). signoff/pending is empty. `bash .ci/run`
+passed on a clean clone of `9a64828` with an empty HOME in 11.5 minutes.
+Later commits change records and documents only.
 
 The power work list (run record "Power work list of release 2.0") found
 half of release 2.0's power in the macros' clock pins, charged in every
@@ -42,8 +47,9 @@ an occupancy bank in 13%. The gates take the macro clock pins from 32.3 to
 no other detailed route beside it, and its GDS digest holds (run record
 "Release 2.0 rebuilt from its commit").
 
-Releases are named by commit. Release 2.0 (the 1.2 GHz grade without macro
-gates) is commit `84a1537` (run record "Release 2.0"), release 1.3 (the
+Releases are named by commit. Release 2.1 (the 1.2 GHz grade with macro
+gates) is commit `9a64828` (run record "Release 2.1"), release 2.0 (the
+grade without them) is commit `84a1537` (run record "Release 2.0"), release 1.3 (the
 1.0 GHz block) is `a4bb958` (run record "Release 1.3"), release 1.2 is
 `6bbf917`, release 1.1 is `91ad74f` and release 1.0 is `c0c55d5`. `make
 release20` rebuilds release 2.0 in build/release20/ and checks its GDS
@@ -52,8 +58,9 @@ with its two bases in build/release13/ and checks all three digests.
 Figures that rest on the SRAM's typical-only timing view or its assumed
 power are estimates.
 
-The figures below come from the trial build of release 2.1 (run record
-"First full pass of release 2.1") unless a row names another source.
+The figures below come from the release build of 2.1 (commit `9a64828`),
+which repeated the trial build exactly (run record "First full pass of
+release 2.1"), unless a row names another source.
 
 | Target of release 2.1 | Limit | Measured | Source |
 |---|---|---|---|
@@ -78,13 +85,13 @@ The figures below come from the trial build of release 2.1 (run record
 | Hold cells | <= 2,350 | 1,734 | make tree-check |
 | Spare cells | as release 1.2 | 575 in 25 clusters, farthest register or gate 29.1 um | make spare-map |
 | Signals on M1 to M7 | M8 and M9 power only | M2 to M7 | sign-off, routing |
-| DRC, LVS | clean; the twenty further draws | 0 markers beyond the stock rules in the default draw; LVS clean; the further draws run with the release run | sign-off; flow/drc_seeds.sh |
+| DRC, LVS | clean; the twenty further draws | 0 markers beyond the stock rules in the default draw and in each of 20 further draws, 271 of 361 windows; LVS clean | sign-off; flow/drc_seeds.sh |
 | IR drop | <= 2% | 0.60% | sign-off, ir |
 | Placed cells | 58,000 planned, <= 116,000 | 51,093 | sign-off, placement |
 
 The table below sets release 2.0 beside release 2.1.
 
-| Figure | 2.0 (`84a1537`) | 2.1 (trial build) |
+| Figure | 2.0 (`84a1537`) | 2.1 (`9a64828`) |
 |---|---|---|
 | Setup, func SS | +3.3 ps | +5.5 ps |
 | Hold, SS / FF | +18.0 / +3.1 ps | +9.3 / +3.1 ps |
@@ -126,7 +133,9 @@ Closed:
   gate enables timed by the gates' own checks in both modes; the global
   route stage routes again in full after its repair.
 - First full pass to SIGNOFF PASS with the record renewed, every own check
-  and the energy goal (run record "First full pass of release 2.1").
+  and the energy goal (run record "First full pass of release 2.1"), and
+  release 2.1 (run record "Release 2.1"): the release run in a fresh clone,
+  the release bars, the GDS digest and the twenty further DRC draws.
 - `make release20` rebuilt release 2.0 from its commit, GDS digest held
   (run record "Release 2.0 rebuilt from its commit").
 - Review findings on release 2.0: run record "Release 2.0" names its home
@@ -136,15 +145,21 @@ Closed:
   the change is in run record "First full pass of release 2.1".
 
 Open, and known weaknesses:
-- The release run of 2.1 in a fresh clone, and the twenty further DRC draws
-  on its layout.
+- DRC windows: the default draw and the twenty further draws cover 271 of
+  the 361 windows of release 2.1's layout, all with 0 markers beyond the
+  stock rules; of the 90 never drawn, 54 overlap an SRAM, 12 lie on the
+  die's edge, 14 both and 10 elsewhere, and only the router's own check ran
+  there.
+- The release run's first `--release` stopped on the command's own launch
+  script ("Text file busy"); the second, on the same build, passed.
 - Every power and energy figure is an estimate: the limits' assumed 18.0 mW
   is 40% of the workload power, and the macros' own power rests on their
   typical-only view.
 - The workload's opening table load is 2,604 of its 6,235 cycles; the
   stream alone is 0.641 nJ a sample.
 - The bench offers no load while `cfg_rst_n` is low, so `reset_load` puts
-  only the first word after each register port reset into the flush.
+  only the first word after each register port reset into the flush; its
+  own resets cut 3 of its 12 sections, so 66 of its 81 samples are checked.
 - The project's tree check and sign-off's clocks check disagree on the
   port-path registers (11.2 against 20.0 ps at SS), not traced; both are
   within 35 ps.
