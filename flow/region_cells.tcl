@@ -50,6 +50,9 @@ foreach inst [$block getInsts] {
     dict set area_of $unit [expr {[dict get $area_of $unit] + $area}]
 }
 
+if {[dict size $area_of] == 0} {
+    error "region_cells: no cell in the window $x0 $y0 $x1 $y1 um"
+}
 set window [expr {($x1 - $x0) * ($y1 - $y0)}]
 puts [format "window %.1f %.1f %.1f %.1f um, %.1f um2, %s" $x0 $y0 $x1 $y1 $window [file tail $database]]
 puts [format "%-16s %7s %9s %7s" unit cells area_um2 share]

@@ -123,6 +123,22 @@ little, so revision 3 of the RTL makes the macro gates alone. The tree
 (4.6 mW) and the logic (5.3 mW) run as the workload needs them, and the
 limits' 18 mW is a fixed allowance that no change of the block moves.
 
+Checks seen failing
+===================
+
+Each power script stops with a message on a bad input, as run by hand
+once: ``flow/power_split.py`` on a missing kinds table, on a table with one
+row removed, on an unknown kind, on a copy of the limits with 3.8 mW a
+macro (a residual of -20.0 mW) and on a missing unit table;
+``flow/power_kinds.tcl`` on a missing sign-off folder;
+``flow/gate_shares.tcl`` on a copy whose register clock comes from a NAND
+gate; ``tests/power/enable_shares.py`` on an empty RTL folder and on a copy
+whose bank enable is the write alone (the workload fails);
+``flow/power_parts.sh`` on a missing database, on an idle case that
+expects one sample too many (no BENCH PASS), on a dump scope that annotates
+720 of 189,451 pins, and ``flow/power_table.py`` on a report with one
+unparsed line. No failing copy of these runs is kept in the Makefile.
+
 Not run
 =======
 

@@ -170,6 +170,17 @@ east, 55 to 100 um north) holds 38.6% cell density, 91% of it cull cells
 by area, against 42.8% on release 2.0 (``flow/region_cells.tcl``). OCC1's
 gate (0.26 um2) and pin buffer stand at its edge, by the clock pin.
 
+Reports seen failing
+====================
+
+Each report script of this release stops with an error on a bad input:
+``flow/gate_enables.tcl`` on release 2.0's final database, whose macros
+have no gate (``no clock gate drives the clock pin of cull.occ0.memory``),
+``flow/path_classes.tcl`` with a parasitics file that does not exist, and
+``flow/region_cells.tcl`` on a window outside the die (``no cell in the
+window``). The power scripts' failures are given in run record "Power work
+list of release 2.0".
+
 Not run
 =======
 

@@ -17,9 +17,10 @@ It ran once, from 14:32 to 15:39, with release 2.1's RTL work, synthesis,
 placement and tree stage beside it; no other detailed route ran beside its
 route (release 2.1's first pass waited for its GDS before routing).
 
-The digest holds::
+The digest holds (the GDS line's absolute path is shortened to the
+project's folder)::
 
-    gds: wrote /work/main/build/release20/flow/7_eco.gds, 208 cells
+    gds: wrote build/release20/flow/7_eco.gds, 208 cells
     python3 flow/gds_digest.py build/release20/flow/7_eco.gds runs/release_2.0_gds.sha256
     gds_digest: PASS build/release20/flow/7_eco.gds equals the recorded layout but for time stamps
 

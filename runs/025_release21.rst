@@ -97,10 +97,11 @@ Release bars
 
 ``signoff run signoff/hge_1g2.toml --release`` on that build, with the
 same empty home folder (``build/signoff/release``), failed once, on the
-mutant check's start, not on a mutant::
+mutant check's start, not on a mutant (CLONE stands for the clone's
+folder)::
 
     ERROR mutants      0 of 1 items passed, 70 s
-            error run: the bench did not start: prlimit: failed to execute /work/hge-release-2.1/build/signoff/release/mutants/bench0/test=brick.sh: Text file busy
+            error run: the bench did not start: prlimit: failed to execute CLONE/build/signoff/release/mutants/bench0/test=brick.sh: Text file busy
     PASS  faults       10 of 10 items passed, 220 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL hge_1g2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
