@@ -37,7 +37,8 @@ runs/release_2.1_gds.sha256. Every target of release 2.0 is kept, and the
 workload energy is 234.4 nJ, 0.852 nJ a sample against the goal of 0.90
 (release 2.0: 346.2 nJ, 1.259 nJ). signoff/pending is empty. `bash .ci/run`
 passed on a clean clone of `9a64828` with an empty HOME in 11.5 minutes.
-Later commits change records and documents only.
+Later commits change records, documents and one report script
+(flow/region_cells.tcl), and no stage input.
 
 The power work list (run record "Power work list of release 2.0") found
 half of release 2.0's power in the macros' clock pins, charged in every
