@@ -481,11 +481,13 @@ Reset          Clock    Minimum length         Effect of this reset alone
 ``core_rst_n`` core_clk 2 cycles (low at two   From the first edge that samples it low,
                         successive edges)      ``in_ready`` and ``load_ready`` are low and a
                                                candidate or load transfer on that edge is
-                                               dropped. A feature transfer on that edge
-                                               completes, then ``out_valid`` is low. Every
-                                               candidate, survivor and load word is discarded,
-                                               the coarse grid is cleared and STATUS.IDLE reads
-                                               1. The feature and fine tables, resolutions,
+                                               dropped, uncounted and without a STATUS bit. A
+                                               load accepted on an earlier edge is written. A
+                                               feature transfer on that edge completes, then
+                                               ``out_valid`` is low. Every other candidate,
+                                               survivor and load word is discarded, the coarse
+                                               grid is cleared and STATUS.IDLE reads 1. The
+                                               feature and fine tables, resolutions,
                                                counters, STATUS.BRICK_ERROR and STATUS.LOAD_DROP
                                                are kept, and the register port keeps working.
 ``cfg_rst_n``  cfg_clk  2 cycles               The register port is reset at once, and about
@@ -495,7 +497,9 @@ Reset          Clock    Minimum length         Effect of this reset alone
                                                is low after the first edge that samples the reset
                                                low, and no request is answered until the reset
                                                ends. An access in progress is abandoned, and the
-                                               resolutions, STATUS bits and counters go to 0.
+                                               resolutions, STATUS bits and counters go to 0. A
+                                               request still high when the reset ends is served
+                                               as a new access.
                                                While the register block is in reset, ``in_ready``
                                                and ``out_valid`` are low and every candidate and
                                                survivor is discarded. The tables and the coarse
@@ -506,7 +510,9 @@ When ``core_rst_n`` is first sampled high at edge B, ``in_ready`` and
 ``load_ready`` rise after edge B+1, so the first transfer can take place on
 edge B+2. After ``cfg_rst_n`` is released, ``in_ready`` is high within 6
 ``core_clk`` cycles if the core is not in reset itself, and a request raised on
-the first ``cfg_clk`` edge after the reset is served.
+the first ``cfg_clk`` edge after the reset is served. A batch held on
+``in_valid`` through a register port reset is taken when ``in_ready`` rises
+and uses the resolutions then in force.
 
 The two resets may be asserted in any order and may overlap. At power-up both
 must be held for at least their minimum lengths with both clocks running.
@@ -522,8 +528,9 @@ the last core reset. Until then every lane is dropped.
 Tables are loaded and resolutions written between frames, with the block
 drained. The candidate stream is stopped, STATUS.IDLE (bit 0 of STATUS, at
 0x04) is read until it is 1, and every expected sample has been taken from the
-feature stream before the first load or write. IDLE is 1 from the cycle after
-the last feature transfer or the last load write, whichever is later. It is
+feature stream before the first load or write. IDLE is 1 from the edge after
+the last feature transfer, or from the second edge after the last load is
+accepted, whichever is later (the interface document, section 6.2). It is
 also 1 while the core or the register block is in reset, so a reading taken
 during a reset does not mean that the block has drained (STATUS.CORE_RESET,
 bit 3, shows a core reset). Samples sent after the last load has been accepted

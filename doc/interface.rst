@@ -107,15 +107,16 @@ The register port uses a four-phase handshake on ``cfg_clk``:
    ``cfg_rdata`` holds the register value from the first ``cfg_clk`` edge on
    which ``cfg_ack`` is high until ``cfg_ack`` falls.
 3. The requester lowers ``cfg_req``.
-4. The block lowers ``cfg_ack``. A new request may be raised on the edge after
-   ``cfg_ack`` is seen low.
+4. The block lowers ``cfg_ack``.
 
-``cfg_ack`` rises on the fourth ``cfg_clk`` edge after the edge on which
-``cfg_req`` is first seen high, and falls on the fourth edge after the edge on
-which it is first seen low, whatever the phase of the two clocks, so an
-access by a requester that reacts on the next edge takes 10 cycles. The byte
-address must be a multiple of 4; other addresses read 0 and ignore writes.
-``cfg_rdata`` is 0 while ``cfg_ack`` is low, and 0 for a write.
+``cfg_ack`` rises on the third ``cfg_clk`` edge after the first edge that
+samples ``cfg_req`` high and falls on the third edge after the first edge that
+samples it low, whatever the phase of the two clocks. A new request may be
+raised on the edge that first samples ``cfg_ack`` low, so an access by a
+requester that reacts on the next edge takes 10 cycles. The byte address must
+be a multiple of 4; other addresses read 0 and ignore writes. ``cfg_rdata`` is
+0 while ``cfg_ack`` is low (from the second edge of the power-up reset on),
+and 0 for a write.
 
 3 Function
 ==========
@@ -253,7 +254,8 @@ later one stays.
 ``core_rst_n`` is sampled on rising edges of ``core_clk``. Let edge A be the
 first edge at which it is sampled low. Then:
 
-- A candidate or load transfer on edge A is dropped. ``in_ready`` and
+- A candidate or load transfer on edge A is dropped, is not counted and sets
+  no STATUS bit. A load accepted before edge A is written. ``in_ready`` and
   ``load_ready`` are low after edge A and stay low until the reset ends.
 - A feature transfer on edge A completes normally. ``out_valid`` is low after
   edge A and stays low until a new sample is ready after the reset.
@@ -284,14 +286,16 @@ about three ``core_clk`` cycles later. Its effects are:
   is sampled low, and a request is not answered until the reset has ended.
   An access in progress is abandoned. A write that it carried may or may not
   take effect before the registers are reset, and is then overwritten by the
-  reset values.
+  reset values. A request still high when the reset ends is served as a new
+  access.
 - The resolutions are reset to 0, STATUS bits and counters to 0.
 - While the register block is in reset, ``in_ready`` is low and every
   candidate and survivor inside the block is discarded, since the hash depends
   on the resolutions. ``out_valid`` is low. The coarse grid and the tables are
   kept, and the load port keeps working.
 - After the reset, the resolutions must be written again before candidates
-  are sent.
+  are sent. A batch held on ``in_valid`` through the reset is taken when
+  ``in_ready`` rises and uses the resolutions then in force.
 
 The minimum length of a register port reset is 2 ``cfg_clk`` cycles. The
 core side of the handshake is reset within four ``core_clk`` periods of the
@@ -328,7 +332,8 @@ Address Name           Access Reset       Function
 ======= ============== ====== =========== ===========================================
 0x00    ID             R      0x48474531  block identifier
 0x04    STATUS         R/W1C  0x00000001  status bits, table 6.2
-0x08    CANDIDATES     R      0           present lanes that reached the cull decision
+0x08    CANDIDATES     R      0           present lanes that reached the cull decision,
+                                          coarse-culled ones included
 0x0C    SURVIVORS      R      0           lanes that survived the cull
 0x10    SAMPLES        R      0           feature samples transferred out
 0x14    BRICK_ERRORS   R      0           candidates kept by the brick rule (3.1)
@@ -369,9 +374,10 @@ Bit   Name          Access Meaning
 3     CORE_RESET    R      the core is in reset
 ===== ============= ====== ================================================================
 
-IDLE is 1 from the cycle after the last feature transfer of the traffic that
-was sent, or after the last load word has been written, whichever is later,
-and while the core or the register block is in reset.
+IDLE is 1 from edge T+1, where T is the edge of the last feature transfer,
+or from edge L+2, where L is the edge on which the last load word was
+accepted, whichever is later, with edges counted as in section 6.3. It is
+also 1 while the core or the register block is in reset.
 
 6.3 COUNT_HOLD
 --------------
@@ -446,12 +452,15 @@ With no bank conflict and no load, the block emits one sample every 8
 ``core_clk`` cycles while survivors are waiting, which is the rate of the
 hash: one level of one sample per cycle. The sustained workload, defined in
 the specification, gives no more than 11 cycles per sample. A batch with no
-survivor costs one cycle at the input.
+candidate costs one cycle at the input. Candidates reserve survivor queue
+room before the fine test, so a batch of fine-culled candidates can wait
+while the queue is nearly full.
 
 A feature-bank load holds the gather for one cycle, and a fine-bank load
 holds the cull's read for one cycle. Output back-pressure stops the block
-without loss. With ``out_ready`` held low and every lane surviving, the block
-takes exactly 32 survivors and then holds ``in_ready`` low: two in the output
+without loss. With the RTL parameter ``GROUPS`` at 8, the delivered value,
+and with ``out_ready`` held low and every lane surviving, the block takes
+exactly 32 survivors and then holds ``in_ready`` low: two in the output
 queue, one in the corner columns, 13 in the survivor queue (whose head is
 being hashed), and four batches in the cull's input, skid and C1 and C2
 registers.
