@@ -323,6 +323,24 @@ release13:
 	    THREADS=4 ROUTE_THREADS=8
 	python3 flow/gds_digest.py $(RELEASE13_DIR)/flow/11_eco.gds runs/release_1.3_gds.sha256
 
+# Register port crossings of release 1.3's final layout against the stated
+# cfg_ack count. The failing run gives the count a cfg_clk period of 3 ns,
+# three core_clk periods, which no layout can meet.
+CROSSING_DIR ?= build/crossings
+
+.PHONY: crossing-delays crossing-delays-fail
+crossing-delays:
+	@mkdir -p $(CROSSING_DIR)
+	FLOW_BUILD=$(RELEASE13_DIR)/flow FINAL=11_eco SDC=$(RELEASE13_DIR)/src/constraints/hge_func.sdc \
+	    CROSSING_OUT=$(CROSSING_DIR)/release13.rpt $(OPENROAD) -log $(CROSSING_DIR)/release13.log flow/crossing_delays.tcl
+
+crossing-delays-fail:
+	@mkdir -p $(CROSSING_DIR)
+	! FLOW_BUILD=$(RELEASE13_DIR)/flow FINAL=11_eco SDC=$(RELEASE13_DIR)/src/constraints/hge_func.sdc \
+	    CROSSING_OUT=$(CROSSING_DIR)/release13_fail.rpt CROSSING_CFG_PERIOD_PS=3000 \
+	    $(OPENROAD) -log $(CROSSING_DIR)/release13_fail.log flow/crossing_delays.tcl
+	grep -q 'CROSSING FAIL' $(CROSSING_DIR)/release13_fail.log
+
 # ============================================================================
 # The 1.2 GHz line, release 2.0
 # ============================================================================

@@ -93,7 +93,11 @@ reason = "held by the handshake until the synchronized request or acknowledge ha
 
 [[allow]]
 what   = "unread_input"
-names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[2*]", "cfg_wdata[3*]", "in_data[62]", "in_data[126]", "in_data[190]", "in_data[254]"]
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]",
+          "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+          "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]",
+          "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+          "in_data[62]", "in_data[126]", "in_data[190]", "in_data[254]"]
 reason = "no register has write bits above 11, and bit 62 of each candidate lane is reserved"
 
 # ------------------------------------------------------------------------------
