@@ -4,11 +4,21 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 read_corner_libraries
 read_db $final.odb
+puts "crossing_delays: renamed [rename_instances [ord::get_db_block]] instances"
+
+# Parasitics are extracted here, as in the report stage, since a final
+# database need not come with a SPEF of its own.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(CROSSING_OUT)].spef
+write_spef $spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $final.spef
+    read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
