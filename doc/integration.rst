@@ -276,6 +276,10 @@ figure is higher than that rule alone would give.
 6 Clocks
 ========
 
+The figures of this section are those of release 1.2. Sections 12 and 13
+give the grade's insertion delays, and section 13 the shift-mode window of
+release 2.1.
+
 The insertion delay of each clock, from its port to the mean arrival at its
 registers, is given in the table below (sign-off's report of run record
 "Release 1.2"). Both modes time the same trees, so the figures are
@@ -670,6 +674,9 @@ Views               the grade's GDS, LEF, netlist, Liberty at SS and FF, SPEF an
                     come from ``make views`` on a build of release 2.0
 =================== ===================================================================
 
+The shift-mode window of section 6 was not measured on release 2.0.
+Release 2.1 replaces it, and section 13 gives its window.
+
 The 1.0 GHz block stays release 1.3 (commit ``a4bb958``), which ``make
 release13`` rebuilds from its commit.
 
@@ -730,3 +737,23 @@ In idle the block draws the assumed macro power (18.0 mW), the ungated
 part of the clock tree, the registers outside the gates and leakage. For
 eight instances on the workload the renderer's budget is 360.6 mW, and
 171.5 mW with all eight idle.
+
+In ``shift`` the scan clock must reach ``cfg_clk`` between 30 ps before and
+8 ps after it reaches ``core_clk`` at FF, and between 99 ps before and 10 ps
+after at SS, with the top level's variation on the two branches counted in,
+as in section 6. The limits are the worst shift-mode hold slacks between the
+two clocks on release 2.1's final layout, given in the table below (the
+report stage's table of hold between the clocks, with extracted parasitics,
+8 ps hold uncertainty and 5% OCV, in run record "Register port crossings of
+releases 1.3 and 2.1"). The mean arrival of ``cfg_clk`` lies 14.6 ps after
+that of ``core_clk`` at SS and 2.8 ps before it at FF.
+
+=================== ==================================== ======== ======== ==========================
+Crossing            Worst endpoint (SS, FF)              Hold SS  Hold FF  Limit on the cfg_clk port
+                                                         (ps)     (ps)     at FF
+=================== ==================================== ======== ======== ==========================
+cfg_clk to core_clk ``regs.level[4].value[3]_reg``,      99.4     30.1     at most 30 ps earlier than
+                    ``regs.cull_bypass_reg``                               core_clk
+core_clk to cfg_clk ``cfg_port.cfg_rdata[9]_reg``        10.6     8.6      at most 8 ps later than
+                                                                           core_clk
+=================== ==================================== ======== ======== ==========================

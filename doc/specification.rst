@@ -635,11 +635,26 @@ Exception                                     Mode   Reason
 ============================================= ====== ==============================================================
 set_case_analysis 0 on scan_en                func   scan is idle in functional mode
 set_max_delay of one period,                  func   the clocks are asynchronous; the handshake holds address, data
-cfg_clk to core_clk and back                         and read data until a synchronized level has moved, and one
-                                                     core_clk period keeps the handshake's cycle counts
+cfg_clk to core_clk and back                         and read data until a synchronized level has moved, and the
+                                                     bound keeps the edge of ``cfg_ack`` (below)
 set_false_path -hold, cfg_clk to core_clk     func   no fixed phase between the clocks, so a hold check has no
 and back                                             meaning; the maximum delay above still bounds each path
 ============================================= ====== ==============================================================
+
+The bound D keeps ``cfg_ack`` on the ``cfg_clk`` edge that the interface
+states (interface, section 2.5). From the ``cfg_clk`` edge that registers the
+request, the request takes up to D to the ``core_clk`` synchronizer, up to
+one ``core_clk`` period T until an edge takes it, and two more edges until
+the acknowledge register rises. The acknowledge takes up to D back to the
+``cfg_clk`` synchronizer, which must take it on the next ``cfg_clk`` edge. In
+the grade, 2D + 3T is 4,165 ps, which leaves 835 ps of the 5 ns period for
+setup and the 30 ps uncertainty. At 1.0 GHz, 2D + 3T is the whole period, so
+the bound alone does not keep the edge, and release 1.3 rests on its layout.
+Its worst crossing takes 798 ps from ``cfg_clk`` to ``core_clk`` and 162 ps
+back at SS, setup included. With three ``core_clk`` periods, 30 ps of
+uncertainty at each capture and the clock skew between the four flops, the
+acknowledge reaches its synchronizer 979 ps before the edge it needs (run
+record "Register port crossings of releases 1.3 and 2.1").
 
 In shift mode both clock ports carry the one 10 ns scan clock and no
 exception is set, so paths between the two domains are timed for setup and

@@ -37,8 +37,13 @@ runs/release_2.1_gds.sha256. Every target of release 2.0 is kept, and the
 workload energy is 234.4 nJ, 0.852 nJ a sample against the goal of 0.90
 (release 2.0: 346.2 nJ, 1.259 nJ). signoff/pending is empty. `bash .ci/run`
 passed on a clean clone of `9a64828` with an empty HOME in 11.5 minutes.
-Later commits change records, documents and one report script
-(flow/region_cells.tcl), and no stage input.
+Later commits change records, documents, two report scripts
+(flow/region_cells.tcl, flow/crossing_delays.tcl), the Makefile's report
+targets and the unread-input waiver of signoff/hge_1g2.toml, and no stage
+input. The layout rebuilt from main equals release 2.1's GDS, and
+`signoff run signoff/hge_1g2.toml --only logic` on it passes with the
+narrowed waiver (run record "Register port crossings of releases 1.3 and
+2.1").
 
 The power work list (run record "Power work list of release 2.0") found
 half of release 2.0's power in the macros' clock pins, charged in every
@@ -114,6 +119,20 @@ The table below sets release 2.0 beside release 2.1.
 ## Closed and open
 
 Closed:
+- The unread-input waiver names exactly the twenty write data bits that no
+  register reads (`cfg_wdata[12]` to `[31]`); sign-off's logic group passes
+  on release 2.1's rebuilt layout.
+- The stated `cfg_ack` edge holds on release 1.3's layout: its crossings
+  leave 979 ps of the `cfg_clk` period at SS (`make crossing-delays`,
+  seen failing with a 3 ns period). In the grade the bound alone keeps it.
+- Interface and integration notes: the `cfg_ack` edge counted from the
+  edge that samples `cfg_req`, `cfg_rdata` at power-up, loads and drops at
+  a core reset, requests and batches held through a register port reset,
+  CANDIDATES, the first edge of IDLE, the cost of a batch with fine-culled
+  candidates and the condition of the 32-survivor capacity.
+- The shift-mode clock window of release 2.1, measured on its final
+  layout: `cfg_clk` from 30 ps before to 8 ps after `core_clk` at FF
+  (integration notes, section 13).
 - Power work list of release 2.0 (run record "Power work list of release
   2.0"): power by kind and unit (`make power-split`), enabled shares of every
   macro and gate on the workload (`make enable-shares`), registers behind a
@@ -146,6 +165,9 @@ Closed:
   the change is in run record "First full pass of release 2.1".
 
 Open, and known weaknesses:
+- The shift-mode window was measured on releases 1.2 and 2.1 only; release
+  1.3 keeps release 1.2's cells and tree but its figure was not taken, and
+  release 2.0's was not taken.
 - DRC windows: the default draw and the twenty further draws cover 271 of
   the 361 windows of release 2.1's layout, all with 0 markers beyond the
   stock rules; of the 90 never drawn, 54 overlap an SRAM, 12 lie on the
@@ -178,7 +200,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the bench,
 coverage and mutants through `signoff`, the latency and four-state checks,
 the flow through placement, the floorplan (with the pin and outline items),
 Vt and scan-shift checks, and `signoff run --early` on the placed database,
-with the COUNT_HOLD mutants. It takes about 12 minutes.
+with the COUNT_HOLD mutants. It took 12 minutes on the machine of the
+release runs and 23 minutes on the slower one of run record "Register port
+crossings of releases 1.3 and 2.1".
 
 | Command | Result |
 |---|---|
@@ -197,6 +221,7 @@ with the COUNT_HOLD mutants. It takes about 12 minutes.
 | `make power-parts` | the workload's energy in its table load and its stream, and the idle power, from the project's own runs on the final netlist and parasitics at TT |
 | `make enable-shares`, `make gate-shares`, `make gate-enables` | enabled cycles of every macro and clock gate on the workload; registers behind a gate by unit; slack of each SRAM gate's enable at placement, after the tree and on the final layout |
 | `make path-classes` | the worst setup and hold path of each class of path on the final layout |
+| `make crossing-delays`, `make crossing-delays-fail` | release 1.3's register port crossings against the stated `cfg_ack` edge, after `make release13`; the same with a 3 ns `cfg_clk` period, which must fail |
 | `flow/drc_seeds.sh`, `flow/drc_missing.py` | sign-off's DRC on further draws of windows; where the windows never drawn lie |
 | `signoff run signoff/hge_1g2.toml --release` | the release bars on a finished build, the planted faults included |
 | `make bench-one TEST=workload` | one bench run in Verilator |
