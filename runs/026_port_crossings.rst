@@ -11,7 +11,9 @@ structure check of the grade with its unread-input waiver narrowed to the
 twenty write data bits that no register reads, the shift-mode clock window
 of release 2.1, and the crossing delays of release 1.3 against the stated
 ``cfg_ack`` edge. The build folder was empty, so both layouts were rebuilt
-first, and each matches its recorded GDS digest.
+first, and each matches its recorded GDS digest. The runs were made at
+commit ``92ea414``, whose stage inputs equal release 2.1's, with
+flow/crossing_delays.tcl as commit ``9fa9852`` holds it.
 
 Builds
 ======
