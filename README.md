@@ -165,11 +165,11 @@ Closed:
   the change is in run record "First full pass of release 2.1".
 
 Open, and known weaknesses:
-- The interface statements added with this record's work (the `cfg_ack`
+- The interface statements added after release 2.1 (the `cfg_ack`
   edge at every phase, `cfg_rdata` at power-up, loads and requests across
   the resets, the first edge of IDLE, batches of fine-culled candidates)
   describe the block as it is; no bench run was added for them, and the
-  bench was run only by CI in this work.
+  bench ran only in CI after they were written.
 - The shift-mode window was measured on releases 1.2 and 2.1 only; release
   1.3 keeps release 1.2's cells and tree but its figure was not taken, and
   release 2.0's was not taken.
